@@ -1,0 +1,154 @@
+PBA design review
+=================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. A second set of cases came later from a
+reading of the plan and the requirements, with nothing run. Each case below
+held for the plan as it stood. The fix is in the implementation plan or the
+interface note, and the last column names the bench run (``+test=NAME``) or
+flow run that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 37 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A registered ``rsp_ready`` halves every channel: one page every other
+       cycle per core, and the same on ``cmd_out`` and ``evt``.
+     - serious
+     - A ready input drives its output stage's load enable directly, one gate
+       deep, into a two-entry output buffer.
+     - ``workload`` (grant rate), ``config`` (one word a cycle)
+   * - Head-of-line blocking: a busy page in one bank stops every core whose
+       head delta maps there, and the merge rate falls below two.
+     - serious
+     - Each bank queue picks from the first four entries of a buffer with no
+       older entry for the same page. The rate is defined for backlogged
+       buffers with pages spread over the banks.
+     - ``workload`` (merge rate), ``hot_page``
+   * - Quota as granted minus released wraps or escapes when a page is handed
+       from one core to another.
+     - serious
+     - Quota counts references held, saturating at zero, and the receiving core
+       sends the increment.
+     - ``quota``
+   * - An ALLOC waiting for a held refill ties grants to ``pr_ack``.
+     - moderate
+     - The hold stops only new refills. An ALLOC waits for refills in flight.
+     - ``low_water``
+   * - A configuration packet cannot reach a core 250 um away in the cycle it
+       is accepted.
+     - moderate
+     - A fixed latency of four cycles, with a free order inside it.
+     - ``config``
+   * - All stealing cores land on the one fullest bank.
+     - moderate
+     - Each core picks its own steal bank (see the rank rule below).
+     - ``steal``
+   * - Low water never re-arms when a round ends with the sum still low.
+     - serious
+     - Re-arm at PR_DONE, with no hysteresis.
+     - ``low_water`` (two rounds back to back)
+   * - With every bank empty a cache keeps sending empty steals, so an ALLOC
+       is never answered.
+     - serious
+     - No refill to a bank whose registered count is zero or while refills
+       are held. EMPTY under the rule in the interface note.
+     - ``exhaust``
+   * - A double release pushes a page twice, and a push into a full bank wraps
+       the stack pointer over word 0.
+     - serious
+     - A full bank refuses the push and the delta is answered ERROR. The
+       pointer never wraps. Other deltas to free pages go undetected, as
+       stated in the interface note.
+     - ``errors``
+   * - A ``gclk`` reset alone leaves a round without PR_DONE, and a late
+       acknowledge can clear a new event unsent.
+     - serious
+     - After its reset the ``gclk`` side waits for the synchronized
+       acknowledge to read low, and queues PR_DONE when init ends.
+     - ``gclk_reset``
+   * - Pending flags lose the order and number of events while ``eclk`` is in
+       reset or not ready.
+     - moderate
+     - A four-entry event queue with an overflow bit.
+     - ``eclk_reset``
+   * - ``pr_ack`` is not ordered with the core's own releases.
+     - moderate
+     - A core pulses ``pr_ack`` after its last release is accepted, and the
+       drain covers deltas accepted up to the last acknowledgement.
+     - ``low_water``
+   * - Strips of 24 um would hold 90% of the flops at about 76% local density
+       before the tree and repair.
+     - serious
+     - Strips of about 35 um and channels of about 10 um, with the strips
+       taking the south band's corners.
+     - placement run: density map and legalization displacement
+   * - The area estimate of 7,300 um2 was below the smallest cells allowed.
+     - moderate
+     - About 8,200 um2 and a core of about 146 x 219 um, sized again from the
+       first synthesis.
+     - first synthesis area report
+   * - Hold into 888 SRAM input pins at FF could need seven buffers an input
+       if the macros are clocked late.
+     - moderate
+     - SRAM clock pins 20 to 40 ps early, at most two hold buffers an input,
+       none on the read-modify-write loop.
+     - clock-tree run: hold report and buffer count
+   * - 80 ps of skew does not keep port registers within sign-off's 59 ps of
+       the mean arrival.
+     - moderate
+     - Port registers within 30 ps of the mean at every corner.
+     - clock-tree run: port-register arrivals
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 37 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - After a ``gclk`` reset, the ``eclk`` side still offers an old event.
+       When it is taken, the acknowledge rises and the ``gclk`` side takes it
+       for the delivery of the new PR_DONE, which is lost.
+     - serious
+     - The ``eclk`` side notes a request that fell while it offered an event,
+       completes that event without raising the acknowledge, and serves the
+       next request after it.
+     - ``gclk_reset``
+   * - With the event queue full, the newest event is dropped, which can be
+       the last PR_DONE, so the command processor sees a round that never
+       ends.
+     - serious
+     - A new event overwrites the newest waiting entry and sets its overflow
+       bit, so the last event delivered gives the current state.
+     - ``eclk_reset``
+   * - Two cores share home bank 0, which holds four pages. One wins them, and
+       the other's ALLOC answers EMPTY with thousands of pages free elsewhere.
+     - serious
+     - EMPTY only when no refill is in flight and refills are held or every
+       bank count is zero. Otherwise the cache refills again by steal.
+     - ``steal``
+   * - The steal rotation sends every stealing core to the same near-full
+       bank, which then serves five to seven cores, and the grant rate falls
+       to seven or five.
+     - serious
+     - A stealing core takes the near-full bank of rank (core index modulo
+       their number), so each bank serves at most four cores.
+     - ``steal``
+   * - One core that holds ``rsp_ready`` low stops all four reference banks,
+       since a merged delta has nowhere to put its response.
+     - serious
+     - A delta-buffer entry stays allocated until its response leaves the
+       port, so the banks never wait for a core.
+     - ``stall``
