@@ -1,0 +1,166 @@
+// Low-water detector and the partial-render sequencer.
+module pba_low_water (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // POOL
+  input  wire        init_done,
+  input  wire [87:0] bank_free_count,
+  output reg         drain_mark,
+  input  wire        drain_busy,
+
+  // CONFIGURATION
+  input  wire [13:0] threshold,
+
+  // CORE PORTS AND CACHES
+  input  wire [7:0]  ack_pulse,
+  input  wire [7:0]  flush_done,
+  output reg  [1:0]  init_strip,         // one copy for each strip
+  output reg  [1:0]  round_strip,
+  output reg  [1:0]  flush_strip,
+
+  // EVENT QUEUE
+  output reg         event_push,
+  output reg         event_type,         // 0 LOW_WATER, 1 PR_DONE
+  output reg  [13:0] event_sum
+);
+
+  localparam STATE_INIT    = 3'd0;
+  localparam STATE_IDLE    = 3'd1;
+  localparam STATE_COLLECT = 3'd2;
+  localparam STATE_FLUSH   = 3'd3;
+  localparam STATE_SETTLE  = 3'd4;
+  localparam STATE_DRAIN   = 3'd5;
+
+  localparam EVENT_LOW_WATER = 1'b0;
+  localparam EVENT_PR_DONE   = 1'b1;
+
+  // INPUT REGISTERS
+  reg        init_q;
+  reg        busy_q;
+  reg [7:0]  ack_q;
+  reg [7:0]  flushed_q;
+  reg [87:0] count;
+  reg [13:0] sum;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      init_q <= 1'b0;
+      busy_q <= 1'b0;
+      ack_q <= 8'd0;
+      flushed_q <= 8'd0;
+      count <= 88'd0;
+      sum <= 14'd0;
+    end else begin
+      init_q <= init_done;
+      busy_q <= drain_busy;
+      ack_q <= ack_pulse;
+      flushed_q <= flush_done;
+      count <= bank_free_count;
+      sum <= {3'd0, count[10:0]} + {3'd0, count[21:11]} + {3'd0, count[32:22]} + {3'd0, count[43:33]} + {3'd0, count[54:44]} + {3'd0, count[65:55]} + {3'd0, count[76:66]} + {3'd0, count[87:77]};
+    end
+  end
+
+  // SEQUENCER
+  // The settle count covers the sum pipeline after init, and the delay from
+  // drain_mark to a drain_busy that includes the marked entries.
+  reg [2:0] state;
+  reg [1:0] settle;
+  reg [7:0] acked;
+  reg [7:0] flushed;
+  reg       round_open;
+  reg       flush_pulse;
+  wire [7:0] acked_next = acked | ack_q;
+  wire [7:0] flushed_next = flushed | flushed_q;
+  wire       low = (sum < threshold);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_INIT;
+      settle <= 2'd3;
+      acked <= 8'd0;
+      flushed <= 8'd0;
+      round_open <= 1'b0;
+      flush_pulse <= 1'b0;
+      drain_mark <= 1'b0;
+      event_push <= 1'b0;
+      event_type <= EVENT_LOW_WATER;
+    end else begin
+      flush_pulse <= 1'b0;
+      drain_mark <= 1'b0;
+      event_push <= 1'b0;
+      case (state)
+        STATE_INIT: begin
+          if (init_q) begin
+            settle <= settle - 2'd1;
+          end
+          if (init_q & (settle == 2'd0)) begin
+            event_push <= 1'b1;
+            event_type <= EVENT_PR_DONE;
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_IDLE: begin
+          if (low) begin
+            event_push <= 1'b1;
+            event_type <= EVENT_LOW_WATER;
+            round_open <= 1'b1;
+            acked <= 8'd0;
+            state <= STATE_COLLECT;
+          end
+        end
+        STATE_COLLECT: begin
+          acked <= acked_next;
+          if (acked_next == 8'hff) begin
+            flush_pulse <= 1'b1;
+            flushed <= 8'd0;
+            state <= STATE_FLUSH;
+          end
+        end
+        STATE_FLUSH: begin
+          flushed <= flushed_next;
+          if (flushed_next == 8'hff) begin
+            drain_mark <= 1'b1;
+            settle <= 2'd3;
+            state <= STATE_SETTLE;
+          end
+        end
+        STATE_SETTLE: begin
+          settle <= settle - 2'd1;
+          if (settle == 2'd0) begin
+            state <= STATE_DRAIN;
+          end
+        end
+        STATE_DRAIN: begin
+          if (!busy_q) begin
+            event_push <= 1'b1;
+            event_type <= EVENT_PR_DONE;
+            round_open <= 1'b0;
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    event_sum <= sum;
+  end
+
+  // STRIP COPIES
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      init_strip <= 2'b00;
+      round_strip <= 2'b00;
+      flush_strip <= 2'b00;
+    end else begin
+      init_strip <= {2{init_q}};
+      round_strip <= {2{round_open}};
+      flush_strip <= {2{flush_pulse}};
+    end
+  end
+
+endmodule
