@@ -111,8 +111,10 @@ ALLOC
   When the cache is empty, the ALLOC waits. It is answered EMPTY, with no
   pages, only when the cache is empty, no refill for this core is in flight,
   and either refills are held by a partial render or every bank's registered
-  free count is zero. It never waits for the core's later requests, for
-  ``pr_ack``, or for the event port.
+  free count is zero, and then within 16 cycles. It never waits for the core's
+  later requests, for ``pr_ack``, or for the event port. The checks are made
+  in this order: ERROR, QUOTA, OK with pages, EMPTY. So QUOTA is answered
+  even when the cache is empty.
 
 RELEASE and DELTA
   The delta is applied to the page's count, and the response is sent after the
@@ -144,10 +146,13 @@ Order and timing
   in between, and which of them is refused or frees the page depends on that
   order.
 - A freed page may be granted to any core, including the one whose delta freed
-  it, as soon as the response of that delta has been sent or later.
+  it, as soon as its count of zero has been written. That can be before the
+  response of the delta that freed it has left the port, so a core must not
+  touch a page after it has sent the RELEASE.
 - An ALLOC accepted in cycle t whose pages are already in the cache is
   answered with ``rsp_valid`` high in cycle t+3 at the latest, if
-  ``rsp_ready`` is high.
+  ``rsp_ready`` is high. A quota packet for that core that takes effect in
+  that window adds one cycle.
 - A refill without contention returns within 7 cycles. With the refill level
   at 4, a core alone on its home bank that sends ALLOC of 4 back to back gets a
   response at least every 9 cycles.
@@ -161,8 +166,11 @@ Order and timing
   applied a cycle. Deltas aimed at one reference bank are applied at one every
   two cycles.
 - A core stalling its response channel delays only its own requests: its
-  delta buffer keeps each entry until its response has left, so when all 16
-  entries are taken ``req_ready`` falls for that core alone.
+  delta buffer keeps each entry until its response has left the pool, and
+  when its 16 entries, the port's four finished-delta slots, its output
+  buffer and its request registers are full, ``req_ready`` falls for that
+  core alone. A stalled core can have at most 26 requests accepted and not
+  answered.
 
 Refills and steals
 ------------------
@@ -175,9 +183,13 @@ instead: among the banks whose count is at least four and within 64 of the
 fullest, the entry of rank (core index modulo their number), in bank order.
 When no other bank has four pages, a home bank holding one to three is used,
 then any bank holding a page. No refill is sent to a bank whose registered
-count is zero, or while refills are held. A refill returns up to four pages,
-fewer when the bank has fewer. A bank serves refills round robin over the
-cores, and one pop a cycle.
+count is zero, or while refills are held. A bank with a page but fewer
+than four is chosen by the same rank rule among the banks whose count is not
+zero. The registered counts that these choices read are two to four cycles
+old. A cache turns to another bank only when none of its refills is in
+flight. A refill returns up to four pages, fewer when the bank has fewer,
+and none when it has become empty. A bank serves refills round robin over
+the cores, and one pop a cycle.
 
 Configuration packets
 ---------------------
@@ -220,8 +232,10 @@ pulses ``coreN_pr_ack`` once, after the last RELEASE of its partial render has
 been accepted. A pulse while ``pr_req`` is low, or a second pulse in a round,
 is ignored. After all eight acknowledgements the round waits until every delta
 accepted up to the last acknowledgement has been applied, then queues
-PR_DONE, drops ``pr_req`` and releases the refills. A sum still below the
-threshold starts the next round at once. There is no hysteresis.
+PR_DONE, drops ``pr_req`` and releases the refills. ``pr_req`` is the same on
+every core in every cycle. A sum still below the threshold starts the next
+round at once, with ``pr_req`` low for at least one cycle between the rounds.
+There is no hysteresis.
 
 Events
 ------
@@ -236,9 +250,9 @@ Bits     Field     Meaning
 13:0     sum       free-count sum when the event was queued
 ======== ========= =========================================================
 
-Events wait in a four-entry queue in the ``gclk`` domain. When it is full, a
-new event overwrites the newest waiting entry and sets that entry's overflow
-bit, so the last event delivered always gives the current state. Without
+Events wait in a four-entry queue in the ``gclk`` domain, besides the one
+being sent. When it is full, and no entry leaves in the same cycle, a new
+event overwrites the newest waiting entry and sets that entry's overflow bit, so the last event delivered always gives the current state. Without
 resets, each event that is not overwritten is delivered exactly once, in
 order. One event at a time crosses to ``eclk`` by a four-phase request and
 acknowledge through two-flop synchronizers. ``evt_valid`` rises a few cycles
@@ -256,9 +270,11 @@ synchronously. A reset must be held for at least four cycles of its clock.
   the configuration registers take their reset values, ``pr_req`` falls and
   ``cmd_out_valid`` and ``rsp_valid`` fall. The ``eclk`` side keeps offering an
   event it holds until it is taken. After the reset ends, an init sequence
-  writes every bank, taking 260 cycles or less. Until it ends, ``req_ready``
-  and ``cmd_in_ready`` are low and ``pr_ack`` is ignored. When it ends, the
-  allocator queues PR_DONE, which closes any round that the reset cut short.
+  writes every bank. Until it ends, ``req_ready`` and ``cmd_in_ready`` are
+  low and ``pr_ack`` is ignored. Every ``req_ready`` and ``cmd_in_ready``
+  rises in the same cycle, at most 266 cycles after ``grst_n`` rises. Within
+  a few cycles after that, the allocator queues PR_DONE, which closes any
+  round that the reset cut short.
   The binning cores must be reset with the allocator, since a reset voids
   every reference.
 
