@@ -1,0 +1,59 @@
+# Lengths are in um and times in ps. Make keeps the blanks before a trailing
+# comment in a value, so comments stand on lines of their own.
+
+# DESIGN
+export DESIGN_NAME = pba
+export NUM_CORES = 4
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export SRAM_MASTER = fakeram_256x64
+export TECH_LEF
+export SC_LEF = $(SC_LEFS)
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export LIB_FILES = $(LIB_SS)
+
+# FLOORPLAN
+# The strip and band figures are the least that the floorplan accepts. The
+# core margin is four rows.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export FREE_BANK_REGEX = free[^0-9]*([0-9]+)
+export REFERENCE_BANK_REGEX = ref(?:erence)?[^0-9]*([0-9]+)
+export MERGE_CHANNEL_WIDTH = 10
+export MIN_STRIP_WIDTH = 30
+export SOUTH_BAND_HEIGHT = 35
+export MACRO_PLACE_HALO = 2.16 2.16
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export CLOCK_PIN_GAP = 2
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAPCELL_DISTANCE = 25
+
+# POWER GRID
+# Strap widths are taken from the kit's width tables for each layer.
+export PDN_RAIL_WIDTH = 0.018
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_PITCH = 5.4
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_PITCH = 5.4
+export PDN_M7_WIDTH = 0.544
+export PDN_M7_PITCH = 10.8
+export PDN_MESH_WIDTH = 1.6
+export PDN_MESH_PITCH = 21.6
+
+# SCAN
+export SCAN_CHAINS = gclk 15 eclk 1
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+export SCAN_CHAIN_PORTS = gclk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} eclk {15}
+export SYNC_FIRST_STAGE_REGEX = (^|[.])stage1([$$]|_reg|$$)
+export SCAN_BAND_HEIGHT = 1.08
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export SETUP_SLACK_MARGIN = 94
