@@ -1,0 +1,106 @@
+# CLOCKS
+create_clock -name gclk -period 1176 [get_ports gclk]
+create_clock -name eclk -period 2500 [get_ports eclk]
+set_clock_uncertainty -setup 35 [get_clocks {gclk eclk}]
+set_clock_uncertainty -hold 8 [get_clocks {gclk eclk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {gclk eclk}]
+}
+
+# MODE
+# Functional mode holds scan_en low, so every scan flop loads its D input and
+# every clock gate follows its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM has only a typical view, so its arcs carry twice the derate of the
+# cells at every corner, and its setup and hold times grow by the same 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram_256x64]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set gclk_outside [at_mean_arrival gclk]
+set eclk_outside [at_mean_arrival eclk]
+
+# CORE PORTS
+set core_inputs [get_ports {core*_req_valid core*_req_data* core*_rsp_ready core*_pr_ack}]
+set core_outputs [get_ports {core*_req_ready core*_rsp_valid core*_rsp_data* core*_pr_req}]
+set_input_delay {*}$gclk_outside -max 500 $core_inputs
+set_input_delay {*}$gclk_outside -min 0 $core_inputs
+set_output_delay {*}$gclk_outside -max 530 $core_outputs
+set_output_delay {*}$gclk_outside -min 0 $core_outputs
+
+# COMMAND STREAM
+set command_inputs [get_ports {cmd_in_valid cmd_in_data* cmd_out_ready}]
+set command_outputs [get_ports {cmd_in_ready cmd_out_valid cmd_out_data*}]
+set_input_delay {*}$gclk_outside -max 410 $command_inputs
+set_input_delay {*}$gclk_outside -min 0 $command_inputs
+set_output_delay {*}$gclk_outside -max 410 $command_outputs
+set_output_delay {*}$gclk_outside -min 0 $command_outputs
+
+# EVENT PORT
+set event_inputs [get_ports evt_ready]
+set event_outputs [get_ports {evt_valid evt_data*}]
+set_input_delay {*}$eclk_outside -max 1000 $event_inputs
+set_input_delay {*}$eclk_outside -min 0 $event_inputs
+set_output_delay {*}$eclk_outside -max 1000 $event_outputs
+set_output_delay {*}$eclk_outside -min 0 $event_outputs
+
+# SCAN PORTS
+# Chains 0 to 14 are clocked by gclk and chain 15 by eclk.
+set gclk_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12]
+    scan_in[13] scan_in[14]}]
+set gclk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
+    scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
+    scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$gclk_outside -max 2000 $gclk_scan_inputs
+set_input_delay {*}$gclk_outside -min 0 $gclk_scan_inputs
+set_output_delay {*}$gclk_outside -max 2000 $gclk_scan_outputs
+set_output_delay {*}$gclk_outside -min 0 $gclk_scan_outputs
+set_input_delay {*}$eclk_outside -max 2000 [get_ports scan_in[15]]
+set_input_delay {*}$eclk_outside -min 0 [get_ports scan_in[15]]
+set_output_delay {*}$eclk_outside -max 2000 [get_ports scan_out[15]]
+set_output_delay {*}$eclk_outside -min 0 [get_ports scan_out[15]]
+
+# With scan_en low no scan input reaches a flop's state, which the equivalence
+# check under scan_en = 0 proves, and nothing outside reads a scan output. The
+# 2.0 ns budget belongs to shift mode, so setup is not timed here and hold
+# still is. The chains exist only once the layout has stitched them.
+if {[llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"]]} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
+}
+
+# RESETS
+set_input_delay {*}$gclk_outside -max 2000 [get_ports grst_n]
+set_input_delay {*}$gclk_outside -min 0 [get_ports grst_n]
+set_input_delay {*}$eclk_outside -max 2000 [get_ports erst_n]
+set_input_delay {*}$eclk_outside -min 0 [get_ports erst_n]
+
+# Both resets are asynchronous at the pins and meet a two-flop synchronizer in
+# their own domain. The bound keeps the wire to the first stage within 300 ps
+# of the pin, whatever the clock tree does, and hold has no meaning there.
+set_max_delay 2300 -ignore_clock_latency -from [get_ports {grst_n erst_n}]
+set_false_path -hold -from [get_ports {grst_n erst_n}]
+
+# CLOCK CROSSINGS
+# gclk and eclk are asynchronous. Every crossing passes a two-flop synchronizer
+# or is data held still by a synchronized handshake, so each path needs only
+# to arrive within one gclk period, and hold has no meaning across the two.
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks eclk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks eclk] -to [get_clocks gclk]
+set_false_path -hold -from [get_clocks gclk] -to [get_clocks eclk]
+set_false_path -hold -from [get_clocks eclk] -to [get_clocks gclk]
