@@ -1,0 +1,70 @@
+ifndef TOOLS_MK
+TOOLS_MK := 1
+
+TECH_DIR ?= build/tech
+TOP := pba
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+SS_LIBS = $(addprefix $(TECH_DIR)/lib/,asap7sc7p5t_LVT_SS.lib asap7sc7p5t_RVT_SS.lib asap7sc7p5t_SLVT_SS.lib fakeram_256x64.lib)
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_INPUTS = $(TECH_DIR)/kit.mk tools/synth.tcl constraints/pba_func.sdc $(DESIGN_JSON) $(RTL_FILES)
+
+.PHONY: synth synth-depths
+synth: $(SYNTH_DIR)/pba.v
+
+# A run that stops after writing the netlist leaves none behind, so make never
+# takes a failed build for a finished one.
+$(SYNTH_DIR)/pba.v: $(SYNTH_INPUTS)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/rtl.f
+	gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/rtl.f > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { rm -f $@; tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep 'FLOW-040]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/summary.txt
+
+# Other accepted grant cache depths, built apart in the scratch folder.
+DEPTHS := 16 32 48
+synth-depths: $(foreach depth,$(DEPTHS),build/syn/depth$(depth)/pba.v)
+	for depth in $(DEPTHS); do \
+	    printf 'depth %s: ' $$depth; grep '^cells' build/syn/depth$$depth/summary.txt; \
+	done
+
+build/syn/depth%/pba.v: $(SYNTH_INPUTS)
+	rm -rf build/syn/depth$*
+	mkdir -p build/syn/depth$*
+	printf '%s\n' $(RTL_FILES) > build/syn/depth$*/rtl.f
+	gatesyn tools/synth.tcl build/syn/depth$* build/syn/depth$*/rtl.f GRANT_CACHE_DEPTH=$* \
+	    > build/syn/depth$*/synth.log 2>&1 || { rm -f $@; tail -20 build/syn/depth$*/synth.log; exit 1; }
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down. scan_out is tied low
+# in the RTL and carries the chains in layout, so both sides lose it.
+EQUIV_NETLIST ?= $(SYNTH_DIR)/pba.v
+EQUIV_NAME ?= $(notdir $(basename $(EQUIV_NETLIST)))
+EQUIV_WALL_S ?= 3600
+EQUIV_DIR = $(realpath build)/equiv/$(EQUIV_NAME)
+comma := ,
+EQUIV_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SS_LIBS),'$(realpath $(lib))'))
+
+.PHONY: equiv equiv-place
+equiv-place:
+	$(MAKE) equiv EQUIV_NETLIST=$(or $(RESULTS_DIR),build/flow)/3_place.v
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/pba.v
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SS_LIBS)) --threads 4 --remove-port scan_out \
+	    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/prepare_netlist.py $(TOP) $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v scan_out \
+	    --drop-cells='TAPCELL_*,FILLER*,DECAP*'
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/hints
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' tools/eqcheck/job.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep 'Verdict' $(EQUIV_DIR)/eqcheck.out || tail -20 $(EQUIV_DIR)/eqcheck.out; exit $$status
+
+endif
