@@ -216,6 +216,7 @@ module pba #(
   wire [5:0]  config_core;
   wire [31:0] config_value;
   wire [1:0]  init_strip;
+  wire        init_south;
   wire [1:0]  round_strip;
   wire [1:0]  flush_strip;
   wire [7:0]  ack_pulse;
@@ -233,7 +234,7 @@ module pba #(
     .cmd_out_valid   (cmd_out_valid),
     .cmd_out_ready   (cmd_out_ready),
     .cmd_out_data    (cmd_out_data),
-    .init_done       (init_done),
+    .init_done       (init_south),
     .threshold       (threshold),
     .config_valid    (config_valid),
     .config_register (config_register),
@@ -252,6 +253,7 @@ module pba #(
     .ack_pulse       (ack_pulse),
     .flush_done      (flush_done),
     .init_strip      (init_strip),
+    .init_south      (init_south),
     .round_strip     (round_strip),
     .flush_strip     (flush_strip),
     .event_push      (event_push),

@@ -111,11 +111,25 @@ module pba_core_port #(
   wire        push_free = !delta_push_valid | delta_push_ready;
   wire        dispatch = head_valid & (head_is_delta ? push_free : !alloc_full);
   wire        dispatch_delta = dispatch & head_is_delta;
-  wire        dispatch_alloc = dispatch & !head_is_delta;
+
+  // ALLOC BESIDE A DELTA
+  // An ALLOC right behind a delta goes to its queue in the same cycle as the
+  // delta leaves, or before it while the delta buffer is full, so that the
+  // ALLOC keeps its hit latency. ALLOC order is kept, since at most one word
+  // stands behind the head.
+  wire [13:0] skid_tail = skid_read ? {skid_word0[34], skid_word0[12:0]} : {skid_word1[34], skid_word1[12:0]};
+  wire        tail_in_skid = (skid_count == 2'd2);
+  wire        tail_at_pins = (skid_count == 2'd1) & accepted;
+  wire [13:0] tail_word = tail_in_skid ? skid_tail : {in_is_delta, in_entry[12:0]};  // delta flag, count, opcode, tag
+  wire        pass = head_is_delta & (tail_in_skid | tail_at_pins) & !tail_word[13] & !alloc_full;
+  wire        pass_from_skid = pass & tail_in_skid;
+  wire        pass_from_pins = pass & tail_at_pins;
+  wire        dispatch_alloc = (dispatch & !head_is_delta) | pass;
+  wire [12:0] alloc_in = pass ? tail_word[12:0] : head_word[12:0];
 
   wire        skid_pop = dispatch & !skid_empty;
-  wire        skid_push = accepted & (!skid_empty | !dispatch);
-  wire [1:0]  skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+  wire        skid_push = accepted & (!skid_empty | !dispatch) & !pass_from_pins;
+  wire [1:0]  skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop} - {1'b0, pass_from_skid};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +138,7 @@ module pba_core_port #(
       skid_read <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
-      skid_write <= skid_write ^ skid_push;
+      skid_write <= skid_write ^ skid_push ^ pass_from_skid;
       skid_read <= skid_read ^ skid_pop;
     end
   end
@@ -169,9 +183,10 @@ module pba_core_port #(
   end
 
   // ALLOC QUEUE
-  wire [2:0] head_count = head_word[12:10];
-  wire       head_error = (head_opcode == 2'd3) | (head_count == 3'd0) | (head_count > 3'd4);
-  wire [11:0] alloc_entry_in = {head_error, head_count, head_word[7:0]};
+  wire [1:0]  alloc_in_opcode = alloc_in[9:8];
+  wire [2:0]  alloc_in_count = alloc_in[12:10];
+  wire        alloc_in_error = (alloc_in_opcode == 2'd3) | (alloc_in_count == 3'd0) | (alloc_in_count > 3'd4);
+  wire [11:0] alloc_entry_in = {alloc_in_error, alloc_in_count, alloc_in[7:0]};
 
   reg  [1:0]  alloc_write;
   reg  [1:0]  alloc_read;

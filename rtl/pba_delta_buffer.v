@@ -80,8 +80,6 @@ module pba_delta_buffer (
 
   reg        init_seen;
   reg        mark_now;
-  reg [3:0]  pick_pointer;
-  reg [3:0]  response_pointer;
   reg [3:0]  response_index;
   reg [1:0]  credit [0:3];
 
@@ -90,6 +88,34 @@ module pba_delta_buffer (
   wire [15:0] allocate_onehot = free_entries & (~free_entries + 16'd1);
   wire        push_fire = push_valid & push_ready;
   wire [15:0] push_onehot = allocate_onehot & {16{push_fire}};
+
+  // AGE ORDER
+  // One flop for each pair of entries says which was pushed first. Both picks
+  // below take the oldest entry that may go, so no entry waits behind younger
+  // ones that keep arriving in lower slots.
+  wire [255:0] ahead;   // bit i*16+j: entry j is older than entry i
+
+  genvar row;
+  genvar column;
+  generate
+    for (row = 0; row < 16; row = row + 1) begin : g_age_row
+      assign ahead[row*16 + row] = 1'b0;
+
+      for (column = row + 1; column < 16; column = column + 1) begin : g_age_column
+        reg row_first;
+
+        always @(posedge clk) begin
+          if (push_onehot[row])
+            row_first <= 1'b0;
+          else if (push_onehot[column])
+            row_first <= 1'b1;
+        end
+
+        assign ahead[column*16 + row] = row_first;
+        assign ahead[row*16 + column] = ~row_first;
+      end
+    end
+  endgenerate
 
   // SAME-PAGE CHAIN
   // A new delta waits behind the youngest unsent delta to its page. Once that
@@ -118,19 +144,16 @@ module pba_delta_buffer (
     end
   end
 
-  wire [15:0] pick_onehot;
-  wire [3:0]  pick_index;
+  reg  [15:0] pick_onehot;
   wire        pick_valid = |eligible;
 
-  pba_round_robin #(
-    .WIDTH      (16),
-    .INDEX_BITS (4)
-  ) u_pick (
-    .request     (eligible),
-    .pointer     (pick_pointer),
-    .grant       (pick_onehot),
-    .grant_index (pick_index)
-  );
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      pick_onehot[i] = eligible[i] & ~|(eligible & ahead[i*16 +: 16]);
+    end
+  end
+
+  wire [3:0] pick_index = encode16(pick_onehot);
 
   reg [12:0] pick_page;
   reg [7:0]  pick_delta;
@@ -148,21 +171,18 @@ module pba_delta_buffer (
 
   // RESPONSE PICK
   wire [15:0] response_waiting = entry_valid & entry_done & ~entry_presented;
-  wire [15:0] response_onehot;
-  wire [3:0]  response_next;
+  reg  [15:0] response_onehot;
   wire        response_take = done_valid & done_ready;
   wire        response_load = (|response_waiting) & (~done_valid | done_ready);
   wire [15:0] release_onehot = (16'd1 << response_index) & {16{response_take}};
 
-  pba_round_robin #(
-    .WIDTH      (16),
-    .INDEX_BITS (4)
-  ) u_response_pick (
-    .request     (response_waiting),
-    .pointer     (response_pointer),
-    .grant       (response_onehot),
-    .grant_index (response_next)
-  );
+  always @* begin
+    for (i = 0; i < 16; i = i + 1) begin
+      response_onehot[i] = response_waiting[i] & ~|(response_waiting & ahead[i*16 +: 16]);
+    end
+  end
+
+  wire [3:0] response_next = encode16(response_onehot);
 
   reg [7:0] response_tag;
   reg [7:0] response_value;
@@ -292,8 +312,6 @@ module pba_delta_buffer (
       mark_now <= 1'b0;
       push_ready <= 1'b0;
       drain_busy <= 1'b0;
-      pick_pointer <= 4'd0;
-      response_pointer <= 4'd0;
       for (b = 0; b < 4; b = b + 1) begin
         credit[b] <= SLOTS_PER_BANK;
       end
@@ -302,10 +320,6 @@ module pba_delta_buffer (
       mark_now <= drain_mark;
       push_ready <= init_seen & ~&valid_next;
       drain_busy <= |(entry_valid & entry_marked & ~entry_applied);
-      if (pick_valid)
-        pick_pointer <= pick_index + 4'd1;
-      if (response_load)
-        response_pointer <= response_next + 4'd1;
       for (b = 0; b < 4; b = b + 1) begin
         credit[b] <= credit[b] + {1'b0, credit_return[b]} - {1'b0, pick_valid & (pick_bank == b[1:0])};
       end

@@ -16,6 +16,7 @@ module pba_low_water (
   input  wire [7:0]  ack_pulse,
   input  wire [7:0]  flush_done,
   output reg  [1:0]  init_strip,         // one copy for each strip
+  output reg         init_south,         // copy for the command interface
   output reg  [1:0]  round_strip,
   output reg  [1:0]  flush_strip,
 
@@ -151,13 +152,17 @@ module pba_low_water (
   end
 
   // STRIP COPIES
+  // The command interface gets its own copy with the same delay as the strips,
+  // because cmd_in_ready must rise in the same cycle as every req_ready.
   always @(posedge clk) begin
     if (!rst_n) begin
       init_strip <= 2'b00;
+      init_south <= 1'b0;
       round_strip <= 2'b00;
       flush_strip <= 2'b00;
     end else begin
       init_strip <= {2{init_q}};
+      init_south <= init_q;
       round_strip <= {2{round_open}};
       flush_strip <= {2{flush_pulse}};
     end

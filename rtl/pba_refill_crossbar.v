@@ -50,6 +50,17 @@ module pba_refill_crossbar (
     end
   endfunction
 
+  function [2:0] ones_below;
+    input [6:0] flags;
+    integer k;
+    begin
+      ones_below = 3'd0;
+      for (k = 0; k < 7; k = k + 1) begin
+        ones_below = ones_below + {2'd0, flags[k]};
+      end
+    end
+  endfunction
+
   function [3:0] ones;
     input [7:0] flags;
     integer k;
@@ -196,9 +207,19 @@ module pba_refill_crossbar (
       assign near_before[0] = 3'd0;
       assign open_before[0] = 3'd0;
 
+      // The flags below each bank are counted before the register, beside the
+      // rank, so the pick after it is only a compare.
       for (b = 1; b < 8; b = b + 1) begin : prefix
-        assign near_before[b] = near_before[b-1] + {2'd0, near_held[b-1]};
-        assign open_before[b] = open_before[b-1] + {2'd0, open_held[b-1]};
+        reg [2:0] near_count;
+        reg [2:0] open_count;
+
+        always @(posedge clk) begin
+          near_count <= ones_below(near_now[6:0] & (7'h7f >> (7 - b)));
+          open_count <= ones_below(open_now[6:0] & (7'h7f >> (7 - b)));
+        end
+
+        assign near_before[b] = near_count;
+        assign open_before[b] = open_count;
       end
 
       for (c = s * 4; c < s * 4 + 4; c = c + 1) begin : core
