@@ -40,6 +40,9 @@ package pba_model;
     bit          ordered;      // answered in ALLOC order
     bit          bad;          // reserved opcode or a count outside 1 to 4
     longint      accepted;
+    bit          applied;      // delta already applied to the count
+    logic [1:0]  result;       // status that the applied delta must be answered with
+    bit          either;       // OK or ERROR, set by the order of two frees into one bank
   } request_t;
 
   typedef struct {
@@ -128,7 +131,9 @@ package pba_model;
     int in_use;
     int bank_in_use [BANKS];
     int granted;
+    int early_grants;                  // pages granted before the response of the delta that freed them
     bit bank_full [BANKS];             // a test knows every page of the bank is back on its stack
+    bit race [PAGES];                  // freed in the same cycle as another page into a bank with room for one
 
     int held [CORES];                  // quota counters
     int quota [CORES];
@@ -169,10 +174,13 @@ package pba_model;
     // RESET
     // A gclk reset frees every page and drops every request. The eclk side keeps the event it offers.
     function void reset(longint now);
-      for (int p = 0; p < PAGES; p++)
+      for (int p = 0; p < PAGES; p++) begin
         count[p] = 0;
+        race[p] = 0;
+      end
       in_use = 0;
       granted = 0;
+      early_grants = 0;
       for (int b = 0; b < BANKS; b++) begin
         bank_in_use[b] = 0;
         bank_full[b] = 0;
@@ -268,6 +276,9 @@ package pba_model;
       request.ordered = (word[9:8] == OP_ALLOC) || (word[9:8] == OP_RESERVED);
       request.bad = (word[9:8] == OP_RESERVED) || (word[9:8] == OP_ALLOC && (word[12:10] == 0 || word[12:10] > 4));
       request.accepted = now;
+      request.applied = 0;
+      request.result = ST_OK;
+      request.either = 0;
       if (tag_busy(core, request.tag))
         fail($sformatf("bench: core %0d reused tag %0d", core, request.tag));
       outstanding[core].push_back(request);
@@ -285,8 +296,10 @@ package pba_model;
     endfunction
 
     // RESPONSES
-    // Deltas are applied here, when their response leaves the port, so a page freed by a delta
-    // counts as granted again only after that response.
+    // A delta is applied at the latest when its response leaves the port, after the earlier deltas
+    // of its core to the same page. A page granted while the model still counts references is
+    // first freed by the deltas waiting for it, since the pool may grant a page as soon as its
+    // count of zero is written.
     // held_edge is the last cycle in which pr_req was seen high. Refills count as held for an ALLOC
     // when that cycle is no more than two before its acceptance.
     function response_t respond(int core, logic [63:0] word, longint now, longint held_edge);
@@ -318,22 +331,111 @@ package pba_model;
       response.target = request.page;
       response.delta = request.delta;
       response.accepted = request.accepted;
-      for (int i = 0; i < index; i++) begin
+      for (int i = 0; i < index; i++)
         if (request.ordered && outstanding[core][i].ordered)
           fail($sformatf("core %0d: ALLOC tag %0d answered before ALLOC tag %0d", core, request.tag, outstanding[core][i].tag));
-        if (!request.ordered && !outstanding[core][i].ordered && outstanding[core][i].page == request.page)
-          fail($sformatf("core %0d: delta tag %0d to page %0d answered before tag %0d to the same page",
-                         core, request.tag, request.page, outstanding[core][i].tag));
-      end
-      outstanding[core].delete(index);
       if (request.ordered) begin
+        outstanding[core].delete(index);
         alloc_pending--;
         check_alloc(core, request, word, now, held_edge >= request.accepted - 2, response);
-      end else begin
-        delta_pending--;
-        check_delta(core, request, word);
+        return response;
       end
+
+      for (int i = 0; i <= index; i++)
+        if (!outstanding[core][i].ordered && !outstanding[core][i].applied && outstanding[core][i].page == request.page)
+          void'(apply_delta(core, i));
+      request = outstanding[core][index];
+      outstanding[core].delete(index);
+      delta_pending--;
+      check_delta(core, request, word);
       return response;
+    endfunction
+
+    // DELTAS TO THE COUNTS
+    // Applies one waiting delta and keeps the status that its response must carry. Returns 1 when
+    // it frees the page.
+    function bit apply_delta(int core, int index);
+      request_t request;
+      int current;
+      int next;
+      int bank;
+      request = outstanding[core][index];
+      bank = request.page / BANK_PAGES;
+      current = count[request.page];
+      next = (current == 0 ? 1 : current) + request.delta;
+      outstanding[core][index].applied = 1;
+      outstanding[core][index].either = race[request.page];
+      if (next > MAX_COUNT || next < 0) begin
+        outstanding[core][index].result = ST_ERROR;
+        return 0;
+      end
+      if (current == 0 && next == 0) begin
+        if (!bank_full[bank] && !race[request.page])
+          fail($sformatf("bench: core %0d tag %0d frees the free page %0d while its bank may not be full",
+                         core, request.tag, request.page));
+        outstanding[core][index].result = ST_ERROR;
+        return 0;
+      end
+      if (current == 0)
+        fail($sformatf("bench: core %0d tag %0d changes the free page %0d", core, request.tag, request.page));
+      outstanding[core][index].result = ST_OK;
+      count[request.page] = next;
+      if (next == 0) begin
+        in_use--;
+        bank_in_use[bank]--;
+        return 1;
+      end
+      return 0;
+    endfunction
+
+    // Frees a page that the pool granted again before the responses of the deltas that freed it.
+    // One core's waiting deltas to the page are tried in its order, then those of every core in
+    // core order. Deltas of several cores that free a page only in another order are not searched.
+    function bit free_early(int page);
+      int value;
+      int upto [CORES];
+      bit found;
+      found = 0;
+      for (int c = 0; c < CORES && !found; c++) begin
+        value = count[page];
+        upto[c] = -1;
+        foreach (outstanding[c][i])
+          if (!found && !outstanding[c][i].ordered && !outstanding[c][i].applied && outstanding[c][i].page == page) begin
+            value = step_count(value, outstanding[c][i].delta);
+            if (value == 0) begin
+              upto[c] = i;
+              found = 1;
+            end
+          end
+        if (found)
+          for (int i = 0; i <= upto[c]; i++)
+            if (!outstanding[c][i].ordered && !outstanding[c][i].applied && outstanding[c][i].page == page)
+              void'(apply_delta(c, i));
+      end
+      if (found)
+        return 1;
+
+      value = count[page];
+      for (int c = 0; c < CORES; c++)
+        foreach (outstanding[c][i])
+          if (value != 0 && !outstanding[c][i].ordered && !outstanding[c][i].applied && outstanding[c][i].page == page)
+            value = step_count(value, outstanding[c][i].delta);
+      if (value != 0)
+        return 0;
+      for (int c = 0; c < CORES; c++)
+        foreach (outstanding[c][i])
+          if (count[page] != 0 && !outstanding[c][i].ordered && !outstanding[c][i].applied && outstanding[c][i].page == page)
+            void'(apply_delta(c, i));
+      return count[page] == 0;
+    endfunction
+
+    // Count after one delta, unchanged when the delta is refused.
+    function int step_count(int current, int delta);
+      int next;
+      next = (current == 0 ? 1 : current) + delta;
+      if (next > MAX_COUNT || next < 0 || current == 0)
+        return current;
+      return next;
     endfunction
 
     function void check_alloc(int core, request_t request, logic [63:0] word, longint now, bit refills_held,
@@ -382,6 +484,8 @@ package pba_model;
                 fail($sformatf("%s: unused page field %0d is %0d, expected zero", name, i, page));
               continue;
             end
+            if (count[page] != 0 && free_early(page))
+              early_grants++;
             if (count[page] != 0)
               fail($sformatf("%s granted page %0d, which holds %0d references", name, page, count[page]));
             else begin
@@ -417,44 +521,20 @@ package pba_model;
 
     function void check_delta(int core, request_t request, logic [63:0] word);
       logic [1:0] status;
-      logic [1:0] expect_status;
-      int current;
-      int next;
-      int bank;
       string name;
       status = word[9:8];
-      bank = request.page / BANK_PAGES;
       if (request.opcode == OP_RELEASE)
         name = $sformatf("core %0d: RELEASE of page %0d tag %0d", core, request.page, request.tag);
       else
         name = $sformatf("core %0d: DELTA %0d to page %0d tag %0d", core, request.delta, request.page, request.tag);
-      current = count[request.page];
-      next = (current == 0 ? 1 : current) + request.delta;
-      if (next > MAX_COUNT || next < 0)
-        expect_status = ST_ERROR;
-      else if (current == 0 && next == 0) begin
-        if (!bank_full[bank])
-          fail($sformatf("bench: %s frees a free page while its bank may not be full", name));
-        expect_status = ST_ERROR;
-      end else if (current == 0) begin
-        fail($sformatf("bench: %s changes a free page", name));
-        expect_status = ST_OK;
-      end else
-        expect_status = ST_OK;
-
-      if (status != expect_status)
-        fail($sformatf("%s with count %0d answered status %0d, expected %0d", name, current, status, expect_status));
+      if (request.either && status != ST_OK && status != ST_ERROR)
+        fail($sformatf("%s answered status %0d, expected OK or ERROR", name, status));
+      if (!request.either && status != request.result)
+        fail($sformatf("%s answered status %0d, expected %0d (count now %0d)", name, status, request.result, count[request.page]));
       if (word[63:10] != 0)
         fail($sformatf("%s answered with nonzero fields %h", name, word));
-      if (status != ST_OK || expect_status != ST_OK)
-        return;
-
-      count[request.page] = next;
-      held[core] = saturate(held[core] + request.delta);
-      if (next == 0) begin
-        in_use--;
-        bank_in_use[bank]--;
-      end
+      if (status == ST_OK && (request.either || request.result == ST_OK))
+        held[core] = saturate(held[core] + request.delta);
     endfunction
 
     function int saturate(int value);

@@ -119,11 +119,13 @@ module pba_tb;
   );
 
   // LIMITS
-  localparam int INIT_LIMIT = 266;         // 260 of init, 2 of synchronizer, up to 4 of port registers
+  localparam int INIT_LIMIT = 266;         // rising edges from grst_n to the one that raises the readies
   localparam int RESET_ACTS = 6;           // cycles of reset before its outputs are judged
   localparam int HIT_LATENCY = 3;
   localparam int REFILL_INTERVAL = 9;
-  localparam int EMPTY_LATENCY = 64;
+  localparam int EMPTY_LATENCY = 16;
+  localparam int STALL_LEAST = 22;         // 16 delta entries, 4 finished-delta slots, 2 output entries
+  localparam int STALL_MOST = 26;
   localparam int PROGRESS_LIMIT = 500;
   localparam int EVENT_WAIT_LIMIT = 40;     // eclk cycles between deliveries
   localparam real CROSSING_NS = 12.0;
@@ -149,6 +151,7 @@ module pba_tb;
   bit     started = 0;
   longint cycle = 0;
   int     error_limit = 1;
+  bit     audit = 1;                       // count the free pages at the end of the run
   int     trace_core = -1;                 // prints the transfers of one core
 
   int     gen_mode [CORES];
@@ -195,6 +198,7 @@ module pba_tb;
   int     window_core_grants [CORES];
   int     window_core_merges [CORES];
   int     window_core_accepted [CORES];
+  int     window_core_bank_deltas [CORES][REF_BANKS];
   int     window_bank_pages [CORES][BANKS];
   int     window_ref_merges [REF_BANKS];
 
@@ -207,6 +211,7 @@ module pba_tb;
   longint init_edge = 0;
   int     init_longest = 0;
   int     ready_rise [9];                  // init cycle of each port's first ready, command port last
+  longint ready_edge [9];
   int     ereset_cycles = 0;
   bit     eclk_acted = 0;
 
@@ -315,8 +320,10 @@ module pba_tb;
       greset_cycles = 0;
       initializing = 1;
       init_cycles = 0;
-      for (int i = 0; i < 9; i++)
+      for (int i = 0; i < 9; i++) begin
         ready_rise[i] = -1;
+        ready_edge[i] = -1;
+      end
     end
     if (!reset_acted) begin
       drive_idle();
@@ -402,14 +409,19 @@ module pba_tb;
     initializing = 0;
   endfunction
 
-  // Every port is ready in the first cycle after init, since nothing can be waiting in it.
+  // Every port is ready in the first cycle after init, since nothing can be waiting in it. A port
+  // is first seen ready one edge after the edge that raised its ready.
   function automatic void track_ready(longint edge_index);
     string rises;
     int missing;
     missing = 0;
     for (int i = 0; i < 9; i++) begin
-      if (ready_rise[i] < 0 && (i < CORES ? req_ready[i] === 1'b1 : cmd_in_ready === 1'b1))
+      if (ready_rise[i] < 0 && (i < CORES ? req_ready[i] === 1'b1 : cmd_in_ready === 1'b1)) begin
         ready_rise[i] = init_cycles + (edge_index - init_edge);
+        ready_edge[i] = edge_index;
+        if (ready_rise[i] > INIT_LIMIT + 1)
+          fail($sformatf("port %0d (cores 0 to 7, then cmd_in) became ready %0d cycles after grst_n rose", i, ready_rise[i] - 1));
+      end
       if (ready_rise[i] != ready_rise[0])
         missing++;
     end
@@ -425,7 +437,7 @@ module pba_tb;
     init_cycles++;
     if (req_ready === 8'h00 && cmd_in_ready === 1'b0) begin
       expect_quiet("during init", 1);
-      if (init_cycles > INIT_LIMIT)
+      if (init_cycles > INIT_LIMIT + 1)
         fail($sformatf("init still running %0d cycles after the reset ended", init_cycles));
       return;
     end
@@ -551,8 +563,11 @@ module pba_tb;
           $display("cycle %0d core %0d request %h", edge_index, c, req_data[c]);
         model.accept(c, req_data[c], edge_index);
         accepted[c]++;
-        if (window_open)
+        if (window_open) begin
           window_core_accepted[c]++;
+          if (req_data[c][9:8] == OP_RELEASE || req_data[c][9:8] == OP_DELTA)
+            window_core_bank_deltas[c][req_data[c][17:16]]++;
+        end
         if (first_accept[c] < 0)
           first_accept[c] = edge_index;
         if (model.is_ordered(c, req_data[c][7:0]))
@@ -627,37 +642,38 @@ module pba_tb;
     return 0;
   endfunction
 
-  // Deltas rotate over the reference banks, a page at a time, so no page has two of them waiting.
+  // Each core sends its deltas to the reference banks in strict rotation (page bits 1:0), a page at
+  // a time, so no page has two of them waiting. When the bank whose turn it is has no page of this
+  // core, the core sends no delta until it has one.
   function automatic bit pick_delta(int c, output logic [63:0] word, output int role, output int page);
     int b;
     int step;
     word = '0;
     role = ROLE_NONE;
     page = -1;
-    for (int k = 0; k < REF_BANKS; k++) begin
-      b = (delta_turn[c] + k) % REF_BANKS;
-      if (!bank_mask[c][b])
-        continue;
-      if (raised_pages[c][b].size() > 0 && (idle_pages[c][b].size() == 0 || $urandom_range(0, 2) == 0)) begin
-        page = raised_pages[c][b].pop_front();
-        role = ROLE_LOWER;
-        word = request_word(0, OP_DELTA, 0, page, -extra[page]);
-      end else if (idle_pages[c][b].size() > 0) begin
-        page = idle_pages[c][b].pop_front();
-        if ($urandom_range(0, 1) == 0) begin
-          role = ROLE_RELEASE;
-          word = request_word(0, OP_RELEASE, 0, page, 0);
-        end else begin
-          role = ROLE_RAISE;
-          step = $urandom_range(1, 3);
-          word = request_word(0, OP_DELTA, 0, page, step);
-        end
-      end else
-        continue;
-      delta_turn[c] = b + 1;
-      return 1;
-    end
-    return 0;
+    b = delta_turn[c] % REF_BANKS;
+    for (int k = 0; k < REF_BANKS && !bank_mask[c][b]; k++)
+      b = (b + 1) % REF_BANKS;
+    if (!bank_mask[c][b])
+      return 0;
+    if (raised_pages[c][b].size() > 0 && (idle_pages[c][b].size() == 0 || $urandom_range(0, 2) == 0)) begin
+      page = raised_pages[c][b].pop_front();
+      role = ROLE_LOWER;
+      word = request_word(0, OP_DELTA, 0, page, -extra[page]);
+    end else if (idle_pages[c][b].size() > 0) begin
+      page = idle_pages[c][b].pop_front();
+      if ($urandom_range(0, 1) == 0) begin
+        role = ROLE_RELEASE;
+        word = request_word(0, OP_RELEASE, 0, page, 0);
+      end else begin
+        role = ROLE_RAISE;
+        step = $urandom_range(1, 3);
+        word = request_word(0, OP_DELTA, 0, page, step);
+      end
+    end else
+      return 0;
+    delta_turn[c] = b + 1;
+    return 1;
   endfunction
 
   // COMMAND STREAM
@@ -1016,6 +1032,15 @@ module pba_tb;
     return responses[c][responses[c].size() - 1];
   endfunction
 
+  // Responses of one core from index first on, in the order of their requests. RELEASE and DELTA
+  // responses may leave in any order among themselves.
+  function automatic void responses_in_request_order(int c, int first, output response_t list [$]);
+    list = {};
+    for (int k = first; k < responses[c].size(); k++)
+      list.push_back(responses[c][k]);
+    list.sort(item) with (item.accepted);
+  endfunction
+
   task automatic expect_status(input int c, input logic [1:0] status, input string what);
     response_t response;
     if (responses[c].size() == 0) begin
@@ -1034,6 +1059,62 @@ module pba_tb;
     expect_status(c, status, what);
   endtask
 
+  task automatic pulse_greset();
+    set_greset(0);
+    tick(8);
+    set_greset(1);
+    wait_init();
+  endtask
+
+  // With refills held, every core takes the pages of its cache until it is answered EMPTY.
+  task automatic drain_caches();
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < DEPTH / 4 + 4; k++)
+        alloc(c, 4);
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      expect_status(c, ST_EMPTY, "ALLOC with refills held");
+  endtask
+
+  // Every core releases all it holds but count pages of its own bank, so bank c ends with count
+  // pages in use. The pages kept lie in reference banks 0, 2, 1 and 3 in turn where they can, so
+  // the first two are merged on opposite sides of the block.
+  task automatic keep_own_pages(input int count, output int kept [BANKS][$]);
+    int page;
+    int r;
+    bit taken [REF_BANKS];
+    for (int c = 0; c < CORES; c++) begin
+      kept[c] = {};
+      for (int k = 0; k < REF_BANKS; k++)
+        taken[k] = 0;
+      for (int pass = 0; pass < 2; pass++)
+        for (int k = 0; k < REF_BANKS; k++) begin
+          r = (k % 2) * 2 + k / 2;
+          for (int i = 0; i < idle_pages[c][r].size() && kept[c].size() < count; i++) begin
+            page = idle_pages[c][r][i];
+            if (pass == 0 && page / BANK_PAGES != c)
+              fail($sformatf("core %0d held page %0d of bank %0d while its home bank had pages", c, page, page / BANK_PAGES));
+            if (page / BANK_PAGES != c || (pass == 0 && taken[r]))
+              continue;
+            kept[c].push_back(page);
+            taken[r] = 1;
+            idle_pages[c][r].delete(i);
+            break;
+          end
+        end
+      page = take_page(c, -1);
+      while (page >= 0) begin
+        release_page(c, page);
+        page = take_page(c, -1);
+      end
+    end
+    wait_all();
+    tick(8);
+    for (int b = 0; b < BANKS; b++)
+      if (model.bank_in_use[b] != count || kept[b].size() != count)
+        fail($sformatf("bench: bank %0d has %0d pages in use, %0d kept, expected %0d", b, model.bank_in_use[b], kept[b].size(), count));
+  endtask
+
   task automatic open_window();
     window_cycles = 0;
     window_grants = 0;
@@ -1044,6 +1125,8 @@ module pba_tb;
       window_core_accepted[c] = 0;
       for (int b = 0; b < BANKS; b++)
         window_bank_pages[c][b] = 0;
+      for (int b = 0; b < REF_BANKS; b++)
+        window_core_bank_deltas[c][b] = 0;
     end
     for (int b = 0; b < REF_BANKS; b++)
       window_ref_merges[b] = 0;
@@ -1072,6 +1155,24 @@ module pba_tb;
     $display("FIGURE %s %0d", name, value);
   endtask
 
+  // With refills held and every cache emptied, the sum that PR_DONE carries is every free page.
+  task automatic count_free_pages();
+    int threshold;
+    threshold = model.threshold;
+    for (int c = 0; c < CORES; c++)
+      if (model.quota[c] != QUOTA_MAX)
+        configure(REG_QUOTA, c, QUOTA_MAX);
+    configure(REG_THRESHOLD, 0, 16'hFFFF);
+    wait_round(1, 40);
+    drain_caches();
+    tick(8);
+    done_sum = '{PAGES - model.in_use, PAGES - model.in_use};
+    configure(REG_THRESHOLD, 0, threshold);
+    ack_all();
+    wait_round(0, 200);
+    wait_events();
+  endtask
+
   task automatic finish_run();
     stop_generators();
     for (int c = 0; c < CORES; c++)
@@ -1081,6 +1182,8 @@ module pba_tb;
     wait_all(2000);
     wait_commands();
     wait_events();
+    if (audit)
+      count_free_pages();
     tick(4);
     figure_count("cycles", cycle);
     figure_count("init_cycles", init_longest);
@@ -1091,12 +1194,14 @@ module pba_tb;
   endtask
 
   // RUN: WORKLOAD
-  // Every core allocates four pages at a time and keeps up to 14 deltas waiting, spread over the
-  // reference banks. Allocation asks for 1.1 pages a cycle, above the goal, so the figure shows the
-  // design and not the bench.
+  // Every core allocates four pages at a time and keeps up to 14 deltas waiting, in rotation over
+  // the reference banks. Allocation asks for 1.1 pages a cycle, above the goal, so the figure shows
+  // the design and not the bench.
   task automatic test_workload();
     real grants;
     real merges;
+    int fewest;
+    int most;
     start_run();
     tick(40);
     for (int c = 0; c < CORES; c++) begin
@@ -1121,6 +1226,29 @@ module pba_tb;
     figure_count("window_cycles", window_cycles);
     for (int b = 0; b < REF_BANKS; b++)
       figure_count($sformatf("merges_bank%0d", b), window_ref_merges[b]);
+
+    // each core spreads its deltas evenly over the reference banks
+    for (int c = 0; c < CORES; c++) begin
+      fewest = window_core_bank_deltas[c][0];
+      most = fewest;
+      for (int b = 1; b < REF_BANKS; b++) begin
+        if (window_core_bank_deltas[c][b] < fewest)
+          fewest = window_core_bank_deltas[c][b];
+        if (window_core_bank_deltas[c][b] > most)
+          most = window_core_bank_deltas[c][b];
+      end
+      if (most - fewest > 1 || fewest < window_cycles / 20)
+        fail($sformatf("bench: core %0d sent %0d to %0d deltas to one reference bank in %0d cycles", c, fewest, most, window_cycles));
+    end
+
+    // the bank queues take deltas round robin over the cores
+    fewest = window_core_merges[0];
+    for (int c = 1; c < CORES; c++)
+      if (window_core_merges[c] < fewest)
+        fewest = window_core_merges[c];
+    figure("merges_least_core_share", rate(CORES * fewest, window_merges));
+    if (10 * CORES * fewest < 9 * window_merges)
+      fail($sformatf("a core had %0d of the %0d deltas applied, below nine tenths of an even share", fewest, window_merges));
     if (grants < 8.0)
       fail($sformatf("%0d pages granted in %0d cycles, below 8 a cycle", window_grants, window_cycles));
     if (merges < 2.0)
@@ -1193,8 +1321,10 @@ module pba_tb;
   // Cores 0 to 3 share home bank 0 and empty it. They then steal together, and with banks 1 to 7
   // equally full the rank rule sends core c to bank c + 1.
   task automatic test_steal();
-    int first_stolen [4];
+    int first_stolen [CORES];
     int stolen;
+    int judged;
+    int base [CORES];
     int most;
     int total;
     int bank;
@@ -1273,6 +1403,51 @@ module pba_tb;
     figure("steal_largest_bank_share", rate(most, total));
     if (2 * most > total)
       fail($sformatf("one bank served %0d of the %0d pages stolen", most, total));
+
+    // rank among one to seven steal banks
+    // After a gclk reset every core empties one of the banks 0 to 7 - n, while banks 8 - n to 7
+    // keep all but their cache fill, so core c first steals from bank 8 - n + c mod n. A core whose
+    // own bank is that bank is not judged, since its cache starts with pages of it.
+    judged = 0;
+    for (int n = 1; n < BANKS; n++) begin
+      pulse_greset();
+      configure(REG_THRESHOLD, 0, 0);
+      for (int c = BANKS - n; c < CORES; c++)
+        configure(REG_HOME, c, c % (BANKS - n));
+      for (int c = 0; c < CORES; c++) begin
+        first_stolen[c] = -1;
+        base[c] = responses[c].size();
+        alloc_size[c] = 4;
+        token_rate[c] = 4.0;
+        gen_mode[c] = GEN_ALLOC;
+      end
+      stolen = 0;
+      for (int i = 0; i < 1000 && stolen < CORES; i++) begin
+        tick();
+        stolen = 0;
+        for (int c = 0; c < CORES; c++) begin
+          for (int k = responses[c].size() - 1; first_stolen[c] < 0 && k >= base[c] && k >= responses[c].size() - 4; k--)
+            for (int j = 0; j < responses[c][k].pages; j++) begin
+              bank = responses[c][k].page[j] / BANK_PAGES;
+              if (bank >= BANKS - n && bank != c)
+                first_stolen[c] = bank;
+            end
+          if (first_stolen[c] >= 0 || BANKS - n + c % n == c)
+            stolen++;
+        end
+      end
+      stop_generators();
+      wait_all();
+      for (int c = 0; c < CORES; c++) begin
+        if (BANKS - n + c % n == c)
+          continue;
+        judged++;
+        if (first_stolen[c] != BANKS - n + c % n)
+          fail($sformatf("core %0d first stole from bank %0d among %0d full banks, expected bank %0d by rank",
+                         c, first_stolen[c], n, BANKS - n + c % n));
+      end
+    end
+    figure_count("steal_rank_cases_judged", judged);
   endtask
 
   // RUN: LOW WATER, TWO ROUNDS BACK TO BACK
@@ -1318,6 +1493,9 @@ module pba_tb;
     end
     if (!round_open)
       fail("round closed before any acknowledgement");
+    configure(REG_QUOTA, 0, model.held[0]);
+    call(0, request_word(0, OP_ALLOC, 2, 0, 0), ST_QUOTA, "ALLOC at quota with an empty cache and refills held");
+    configure(REG_QUOTA, 0, 16'hFFFF);
 
     configure(REG_THRESHOLD, 0, 8100);
     for (int c = 0; c < CORES; c++)
@@ -1380,10 +1558,14 @@ module pba_tb;
   endtask
 
   // RUN: QUOTA
+  // The run ends with every counter at the quota, so it skips the count of free pages, whose
+  // ALLOCs would be answered QUOTA.
   task automatic test_quota();
     int page;
     int handed_page;
     int held;
+    int short_page [CORES];
+    audit = 0;
     start_run();
     tick(40);
 
@@ -1429,6 +1611,9 @@ module pba_tb;
 
     configure(REG_QUOTA, 3, 0);
     call(3, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC 1 under quota 0");
+    call(3, request_word(0, OP_ALLOC, 0, 0, 0), ST_ERROR, "ALLOC 0 under quota 0");
+    call(3, request_word(0, OP_ALLOC, 6, 0, 0), ST_ERROR, "ALLOC 6 under quota 0");
+    call(3, request_word(0, OP_RESERVED, 1, 0, 0), ST_ERROR, "reserved opcode under quota 0");
 
     // counter saturates at 65,535
     for (int k = 0; k < 65; k++)
@@ -1447,14 +1632,54 @@ module pba_tb;
     call(4, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC 1 with a saturated counter");
     call(4, request_word(0, OP_DELTA, 0, idle_pages[4][0][0], -127), ST_OK, "DELTA -127 from saturation");
     call(4, request_word(0, OP_ALLOC, 1, 0, 0), ST_OK, "ALLOC 1 below saturation");
+
+    // every counter up to the quota that a gclk reset leaves
+    // 257 pages raised by 254 each, one of them by 253 instead, hold 65,534 references.
+    pulse_greset();
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < 65; k++)
+        alloc(c, 4);
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      for (int k = 0; k < 3; k++)
+        release_page(c, take_page(c, -1));
+      page = take_page(c, -1);
+      delta(c, page, 127);
+      delta(c, page, 126);
+      short_page[c] = page;
+      page = take_page(c, -1);
+      while (page >= 0) begin
+        delta(c, page, 127);
+        delta(c, page, 127);
+        page = take_page(c, -1);
+      end
+    end
+    wait_all(6000);
+    for (int c = 0; c < CORES; c++) begin
+      if (model.held[c] != QUOTA_MAX - 1)
+        fail($sformatf("bench: core %0d holds %0d references, expected %0d", c, model.held[c], QUOTA_MAX - 1));
+      call(c, request_word(0, OP_ALLOC, 2, 0, 0), ST_QUOTA, "ALLOC 2 one reference below the quota");
+      call(c, request_word(0, OP_ALLOC, 1, 0, 0), ST_OK, "ALLOC 1 up to the quota");
+      call(c, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC 1 at the quota");
+      call(c, request_word(0, OP_DELTA, 0, short_page[c], 1), ST_OK, "DELTA +1 at the quota");
+      call(c, request_word(0, OP_DELTA, 0, short_page[c], -2), ST_OK, "DELTA -2 from saturation");
+      call(c, request_word(0, OP_ALLOC, 2, 0, 0), ST_OK, "ALLOC 2 after DELTA -2");
+    end
   endtask
 
-  // RUN: COUNT LIMITS, MALFORMED REQUESTS AND A FULL BANK
+  // RUN: COUNT LIMITS, MALFORMED REQUESTS AND FULL BANKS
   task automatic test_errors();
     int page;
     int first;
     logic [1:0] statuses [8];
+    logic [1:0] limit_statuses [9];
+    response_t ordered [$];
     logic [63:0] word;
+    int kept [BANKS][$];
+    int twice;
+    int refused;
+    int full_page [CORES];
+    int first_accepted [CORES];
     start_run();
     tick(40);
 
@@ -1472,15 +1697,51 @@ module pba_tb;
     delta(0, page, -2);
     delta(0, page, -1);
     wait_core(0);
-    statuses = '{ST_OK, ST_OK, ST_OK, ST_ERROR, ST_ERROR, ST_OK, ST_OK, ST_ERROR};
-    for (int k = 0; k < 8; k++)
-      if (responses[0][first + k].status != statuses[k])
-        fail($sformatf("count limit step %0d answered %0d, expected %0d", k, responses[0][first + k].status, statuses[k]));
-    expect_status(0, ST_OK, "RELEASE to zero");
+    responses_in_request_order(0, first, ordered);
+    limit_statuses = '{ST_OK, ST_OK, ST_OK, ST_ERROR, ST_ERROR, ST_OK, ST_OK, ST_ERROR, ST_OK};
+    for (int k = 0; k < 9; k++)
+      if (ordered[k].status != limit_statuses[k])
+        fail($sformatf("count limit step %0d answered %0d, expected %0d", k, ordered[k].status, limit_statuses[k]));
     page = take_page(0, -1);
     call(0, request_word(0, OP_DELTA, 0, page, -128), ST_ERROR, "DELTA -128 on one reference");
     call(0, request_word(0, OP_DELTA, 0, page, 0), ST_OK, "DELTA 0");
     call(0, request_word(0, OP_RELEASE, 0, page, 0), ST_OK, "RELEASE");
+
+    // order on one page with every delta buffer full
+    // Each core takes a page to 256 references, stops taking responses and sends +1, -1, +1 over
+    // and over. Swapping any two neighbours changes a status, so each core's order must hold
+    // through its whole buffer. Deltas to one page are applied one after another, so the buffers
+    // are given 500 cycles to reach the stalled limit.
+    for (int c = 0; c < CORES; c++)
+      alloc(c, 1);
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      full_page[c] = take_page(c, -1);
+      delta(c, full_page[c], 127);
+      delta(c, full_page[c], 127);
+      delta(c, full_page[c], 1);
+    end
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      rsp_mode[c] = READY_OFF;
+      first_accepted[c] = accepted[c];
+      for (int k = 0; k < 30; k++)
+        delta(c, full_page[c], k % 3 == 1 ? -1 : 1);
+    end
+    tick(500);
+    for (int c = 0; c < CORES; c++)
+      if (req_ready[c] !== 1'b0 || accepted[c] - first_accepted[c] < STALL_LEAST || accepted[c] - first_accepted[c] > STALL_MOST)
+        fail($sformatf("core %0d: req_ready %b with %0d requests accepted since its response channel stalled",
+                       c, req_ready[c], accepted[c] - first_accepted[c]));
+    for (int c = 0; c < CORES; c++)
+      rsp_mode[c] = READY_ON;
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      delta(c, full_page[c], -128);
+      delta(c, full_page[c], -127);
+      release_page(c, full_page[c]);
+    end
+    wait_all();
 
     // malformed requests keep ALLOC order
     first = responses[1].size();
@@ -1499,30 +1760,39 @@ module pba_tb;
       if (responses[1][first + k].status != statuses[k])
         fail($sformatf("malformed request step %0d answered %0d, expected %0d", k, responses[1][first + k].status, statuses[k]));
 
-    // bank 7 full again under a refill hold
+    // every bank three pages short of full under a refill hold
     configure(REG_THRESHOLD, 0, 16'hFFFF);
     wait_round(1, 20);
-    for (int k = 0; k < 12; k++)
-      alloc(7, 4);
-    wait_core(7);
-    expect_status(7, ST_EMPTY, "ALLOC with refills held");
-    page = take_page(7, -1);
-    while (page >= 0) begin
-      if (page / BANK_PAGES != 7)
-        fail($sformatf("core 7 held page %0d of bank %0d", page, page / BANK_PAGES));
-      release_page(7, page);
-      first = page;
-      page = take_page(7, -1);
+    drain_caches();
+    keep_own_pages(3, kept);
+
+    // two frees meet a bank with room for both
+    for (int b = 0; b < BANKS; b++) begin
+      release_page(b, kept[b][0]);
+      release_page((b + 4) % CORES, kept[b][1]);
+      wait_all();
     end
-    wait_core(7);
+
+    // every bank full
+    for (int b = 0; b < BANKS; b++)
+      release_page(b, kept[b][2]);
+    wait_all();
     tick(8);
-    if (model.bank_in_use[7] != 0)
-      fail($sformatf("bench: %0d pages of bank 7 still in use", model.bank_in_use[7]));
-    model.bank_full[7] = 1;
+    for (int b = 0; b < BANKS; b++) begin
+      if (model.bank_in_use[b] != 0)
+        fail($sformatf("bench: %0d pages of bank %0d still in use", model.bank_in_use[b], b));
+      model.bank_full[b] = 1;
+    end
+    first = kept[7][2];
     call(7, request_word(0, OP_RELEASE, 0, first, 0), ST_ERROR, "RELEASE into a full bank");
     call(7, request_word(0, OP_DELTA, 0, first, -1), ST_ERROR, "DELTA -1 into a full bank");
     call(7, request_word(0, OP_DELTA, 0, 7 * BANK_PAGES + 513, -3), ST_ERROR, "DELTA -3 on a free page");
-    model.bank_full[7] = 0;
+    for (int c = 0; c < CORES; c++)
+      for (int r = 0; r < REF_BANKS; r++)
+        call(c, request_word(0, OP_RELEASE, 0, (c + 1) % BANKS * BANK_PAGES + 600 + 4 * c + r, 0), ST_ERROR,
+             "RELEASE of a free page into a full bank");
+    for (int b = 0; b < BANKS; b++)
+      model.bank_full[b] = 0;
     configure(REG_THRESHOLD, 0, 512);
     ack_all();
     wait_round(0, 40);
@@ -1531,30 +1801,86 @@ module pba_tb;
     for (int k = 0; k < 20; k++)
       alloc(7, 4);
     wait_core(7);
+
+    // two frees meet a bank with room for one
+    // One of them is a second RELEASE of a free page, and exactly one of the two is refused. When
+    // the second RELEASE wins, its page stands twice on the stack, so a gclk reset ends the run.
+    configure(REG_THRESHOLD, 0, 16'hFFFF);
+    wait_round(1, 20);
+    drain_caches();
+    keep_own_pages(1, kept);
+    for (int b = 0; b < BANKS; b++) begin
+      page = kept[b][0];
+      twice = b * BANK_PAGES + 1000 + (page + 2) % REF_BANKS;
+      model.race[page] = 1;
+      model.race[twice] = 1;
+      release_page(b, page);
+      release_page((b + 4) % CORES, twice);
+      wait_all();
+      refused = (last_response(b).status == ST_ERROR) + (last_response((b + 4) % CORES).status == ST_ERROR);
+      if (refused != 1)
+        fail($sformatf("bank %0d with room for one page refused %0d of two frees in one cycle", b, refused));
+    end
+    pulse_greset();
+    for (int c = 0; c < CORES; c++)
+      call(c, request_word(0, OP_ALLOC, 4, 0, 0), ST_OK, "ALLOC after the gclk reset");
   endtask
 
   // RUN: POOL EXHAUSTION
+  // Each bank in turn takes freed pages while it is popped every cycle. Then every page of the
+  // pool must be granted, none twice.
   task automatic test_exhaust();
     int longest;
     longint start;
     int earlier;
     int page;
+    int freed;
+    int depth_limit;
     start_run();
     tick(40);
     configure(REG_THRESHOLD, 0, 0);
     start = cycle;
+
+    // frees and pops meet in every bank
+    // Core b allocates from its own bank, first as fast as the bank pops and then at half that
+    // rate, while the other cores release those pages as fast as they merge. The staging register
+    // of bank b then fills, serves pops and spills between them.
+    freed = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      alloc_size[b] = 4;
+      token_rate[b] = 4.0;
+      gen_mode[b] = GEN_ALLOC;
+      for (int i = 0; i < 120; i++) begin
+        if (i % 10 == 0) begin
+          token_rate[b] = 0.5 * $urandom_range(1, 8);
+          depth_limit = $urandom_range(0, 4);
+        end
+        tick();
+        for (int r = 0; r < REF_BANKS; r++)
+          while (idle_pages[b][r].size() > 0 && pending[(b + 1 + freed % 7) % CORES].size() < depth_limit) begin
+            release_page((b + 1 + freed % 7) % CORES, idle_pages[b][r].pop_front());
+            freed++;
+          end
+      end
+      stop_generators();
+      wait_all();
+    end
+    figure_count("pages_freed_while_popped", freed);
+
+    // the whole pool
     for (int c = 0; c < CORES; c++) begin
       alloc_size[c] = 4;
       token_rate[c] = 4.0;
       gen_mode[c] = GEN_ALLOC;
     end
-    for (int i = 0; i < 3000 && model.granted < PAGES; i++)
+    for (int i = 0; i < 3000 && model.in_use < PAGES; i++)
       tick();
+    tick(40);
     stop_generators();
     wait_all();
     figure_count("exhaust_cycles", cycle - start);
-    if (model.granted != PAGES)
-      fail($sformatf("only %0d of %0d pages granted", model.granted, PAGES));
+    if (model.in_use != PAGES)
+      fail($sformatf("only %0d of %0d pages in use with every core allocating", model.in_use, PAGES));
 
     longest = 0;
     for (int c = 0; c < CORES; c++) begin
@@ -1589,13 +1915,23 @@ module pba_tb;
     end
     if (model.granted != earlier + 8)
       fail($sformatf("%0d of 8 freed pages granted again", model.granted - earlier));
-    for (int c = 0; c < CORES; c++)
+    for (int c = 0; c < CORES; c++) begin
       call(c, request_word(0, OP_ALLOC, 2, 0, 0), ST_EMPTY, "ALLOC on the empty pool");
+      if (last_response(c).answered - last_response(c).accepted > EMPTY_LATENCY)
+        fail($sformatf("core %0d: EMPTY took %0d cycles", c, last_response(c).answered - last_response(c).accepted));
+    end
+
+    // QUOTA comes ahead of EMPTY
+    configure(REG_QUOTA, 6, model.held[6]);
+    call(6, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC at quota on the empty pool");
+    configure(REG_QUOTA, 6, 16'hFFFF);
+    call(6, request_word(0, OP_ALLOC, 1, 0, 0), ST_EMPTY, "ALLOC below quota on the empty pool");
   endtask
 
   // RUN: HOT PAGE
   // Two pages in one count word take deltas from four cores, while every core keeps the other
-  // three reference banks busy.
+  // three reference banks busy. Each core holds 64 pages, so its rotation over those banks still
+  // finds pages after its RELEASEs.
   task automatic test_hotpage();
     int hot;
     int mate;
@@ -1605,7 +1941,7 @@ module pba_tb;
     start_run();
     tick(40);
     for (int c = 0; c < CORES; c++)
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 16; k++)
         alloc(c, 4);
     wait_all();
 
@@ -1668,6 +2004,12 @@ module pba_tb;
     call(0, request_word(0, OP_DELTA, 0, mate, -101), ST_OK, "DELTA -101 freeing its neighbour");
   endtask
 
+  // A quota packet accepted in cycle written takes effect for requests accepted from written + 1 to
+  // written + 4, so it can fall in the four-cycle hit window of an ALLOC accepted from written - 2 on.
+  function automatic bit near_packet(longint accepted, longint written);
+    return accepted >= written - 2 && accepted <= written + CONFIG_LATENCY;
+  endfunction
+
   // RUN: CONFIGURATION PACKETS AND COMMAND PASS-THROUGH
   task automatic test_config();
     longint first_edge;
@@ -1679,6 +2021,12 @@ module pba_tb;
     int expected_sum;
     int quota_ok;
     int quota_refused;
+    int first_hit [2];
+    longint raised;
+    int longest;
+    longint due;
+    longint previous;
+    response_t response;
     start_run();
     tick(40);
 
@@ -1735,12 +2083,17 @@ module pba_tb;
     if (rounds > 0)
       fail("threshold 16'h4000 started a round");
 
-    // quota applies from four cycles after acceptance
+    // quota applies from four cycles after acceptance, and delays a hit of its own core by one cycle
     for (int c = 4; c < 6; c++) begin
+      first_hit[c - 4] = responses[c].size();
       alloc_size[c] = 1;
       token_rate[c] = 1.0;
       gen_mode[c] = GEN_ALLOC;
     end
+    tick(12);
+    command(config_word(REG_QUOTA, 5, 1000));
+    wait_commands();
+    raised = config_edge;
     tick(12);
     command(config_word(REG_QUOTA, 5, 0));
     wait_commands();
@@ -1748,6 +2101,29 @@ module pba_tb;
     tick(16);
     stop_generators();
     wait_all();
+
+    // An ALLOC that follows a delayed one back to back waits one cycle for the response channel.
+    longest = 0;
+    for (int c = 4; c < 6; c++) begin
+      previous = -1;
+      for (int k = first_hit[c - 4]; k < responses[c].size(); k++) begin
+        response = responses[c][k];
+        due = response.accepted + HIT_LATENCY;
+        if (c == 5 && (near_packet(response.accepted, raised) || near_packet(response.accepted, written)))
+          due++;
+        if (previous + 1 > due)
+          due = previous + 1;
+        previous = response.answered;
+        if (response.status != ST_OK)
+          continue;
+        if (response.answered - response.accepted > longest)
+          longest = response.answered - response.accepted;
+        if (response.answered > due)
+          fail($sformatf("core %0d: ALLOC accepted in cycle %0d answered in cycle %0d, due by %0d, quota packets in cycles %0d and %0d",
+                         c, response.accepted, response.answered, due, raised, written));
+      end
+    end
+    figure_count("hit_latency_beside_quota_packet", longest);
     quota_ok = 0;
     quota_refused = 0;
     for (int k = 0; k < responses[5].size(); k++)
@@ -1762,6 +2138,9 @@ module pba_tb;
     for (int k = 0; k < responses[4].size(); k++)
       if (responses[4][k].status != ST_OK)
         fail("core 4 refused while only core 5 had its quota changed");
+    for (int c = 0; c < CORES; c++)
+      if (c != 5)
+        call(c, request_word(0, OP_ALLOC, 1, 0, 0), ST_OK, "ALLOC after quota 0 for core 5");
     configure(REG_QUOTA, 5, 16'hFFFF);
 
     // refill level 16'h0041 acts as 4, and home bank 16'hFFF5 as bank 5
@@ -1854,13 +2233,12 @@ module pba_tb;
     tick(100);
     ack_all();
     wait_init();
-    tick(2);
-    for (int c = 0; c < CORES; c++)
-      if (first_accept[c] != init_edge)
-        fail($sformatf("core %0d: first request accepted in cycle %0d, init ended in cycle %0d", c, first_accept[c], init_edge));
-    if (config_edge != init_edge)
-      fail($sformatf("configuration packet accepted in cycle %0d, init ended in cycle %0d", config_edge, init_edge));
     wait_all();
+    for (int c = 0; c < CORES; c++)
+      if (first_accept[c] != ready_edge[c])
+        fail($sformatf("core %0d: first request accepted in cycle %0d, its port became ready in cycle %0d", c, first_accept[c], ready_edge[c]));
+    if (config_edge != ready_edge[CORES])
+      fail($sformatf("configuration packet accepted in cycle %0d, cmd_in became ready in cycle %0d", config_edge, ready_edge[CORES]));
     for (int c = 0; c < CORES; c++)
       expect_status(c, ST_OK, "ALLOC in the first cycle after init");
     call(3, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC after quota 1 from the first cycle");
@@ -1947,7 +2325,7 @@ module pba_tb;
     if (events_taken - earlier != 1)
       fail($sformatf("event on offer at the eclk reset delivered %0d times", events_taken - earlier));
 
-    // twelve events against a queue of four
+    // eleven events against the one on offer and four waiting
     evt_mode = READY_OFF;
     earlier = model.delivered.size();
     for (int k = 0; k < 5; k++) begin
@@ -1970,8 +2348,8 @@ module pba_tb;
     for (int k = earlier; k < model.delivered.size() && !model.delivered[k].data[14]; k++)
       plain++;
     figure_count("overflow_events_delivered", count);
-    if (plain < 3 || plain > 4 || count != plain + 1)
-      fail($sformatf("overflow delivered %0d events, %0d before the overflow flag", count, plain));
+    if (plain != 4 || count != 5)
+      fail($sformatf("overflow delivered %0d events, %0d before the overflow flag, expected the one on offer, three more and the overflow", count, plain));
     item = model.delivered[model.delivered.size() - 1];
     if (!item.data[15] || !item.data[14])
       fail($sformatf("last event after overflow is %s", event_name(item.data)));
@@ -1979,7 +2357,7 @@ module pba_tb;
 
   // RUN: A STALLED CORE
   // Core 0 stops taking responses while releasing pages of bank 0, which core 1 also allocates
-  // from, so a page returned before its RELEASE response left would be granted too early.
+  // from. Those pages may be granted to core 1 before core 0 takes the RELEASE responses.
   task automatic test_stall();
     int stall_start;
     int taken;
@@ -2010,8 +2388,9 @@ module pba_tb;
     close_window();
     taken = accepted[0] - stall_start;
     figure_count("stalled_core_accepted", taken);
-    if (taken < 16 || taken > 20)
-      fail($sformatf("stalled core accepted %0d requests, expected 16 delta entries and a skid buffer of at most 4", taken));
+    figure_count("pages_granted_before_release_answered", model.early_grants);
+    if (taken < STALL_LEAST || taken > STALL_MOST)
+      fail($sformatf("stalled core accepted %0d requests, expected %0d to %0d", taken, STALL_LEAST, STALL_MOST));
     if (req_ready[0] !== 1'b0)
       fail("stalled core still ready after its delta buffer filled");
     others = rate(window_merges - window_core_merges[0], window_cycles);
