@@ -139,7 +139,9 @@ Order and timing
 
 - ALLOC responses of one core leave in the order of the ALLOCs. RELEASE and
   DELTA responses leave when their deltas have been applied, so they may pass
-  or follow ALLOC responses and each other.
+  or follow ALLOC responses and each other. An ALLOC whose pages are cached
+  may be answered ahead of an older RELEASE or DELTA. The quota check counts
+  responses in the order they are sent.
 - One core's deltas to one page are applied in that core's order. Deltas of
   different cores to one page are applied in a free order. The final count is
   the same in every order unless a delta was refused or the count reached zero
@@ -152,7 +154,8 @@ Order and timing
 - An ALLOC accepted in cycle t whose pages are already in the cache is
   answered with ``rsp_valid`` high in cycle t+3 at the latest, if
   ``rsp_ready`` is high. A quota packet for that core that takes effect in
-  that window adds one cycle.
+  that window adds one cycle, to it and to each ALLOC of an unbroken
+  one-a-cycle stream behind it.
 - A refill without contention returns within 7 cycles. With the refill level
   at 4, a core alone on its home bank that sends ALLOC of 4 back to back gets a
   response at least every 9 cycles.

@@ -99,12 +99,15 @@ cannot feed more than four cores at full rate.
 Merge unit
 ----------
 
-Each reference bank has a queue of four entries. Every cycle a queue with
-room takes one delta, round robin over the cores, from the first four entries
-of a core's delta buffer whose page maps to that bank and which has no older
-unapplied entry for the same page. Picking past the head keeps a busy page in
-one bank from stopping a core's deltas to the other banks, and still keeps
-each core's order per page. Four banks at half rate give two deltas a cycle
+Each reference bank has a queue of four entries, fed round robin over the
+cores. Each core holds two credits for each reference bank. Every cycle a
+delta buffer sends the oldest of its 16 entries whose bank has a credit and
+which has no older entry for the same page still waiting to be sent. The
+same-page rule keeps each core's order per page, because the landing slots,
+the bank queue and the bank keep that order from there on. Picking past the
+head keeps a busy page in one bank from stopping a core's deltas to the other
+banks, and oldest-first picking bounds the wait of every delta. Finished
+responses also leave a buffer oldest first. Four banks at half rate give two deltas a cycle
 while every bank has work. A delta-buffer entry stays allocated until its
 response has left the core port, so a core that stalls its response channel
 fills only its own buffer and the banks never wait for it.
