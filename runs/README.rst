@@ -1,0 +1,37 @@
+Runs
+====
+
+One line a run that decided something. Slacks are at SS with 5% OCV for setup
+and at FF for hold, in ps, from the flow's own reports unless the record says
+sign-off. Area is the standard-cell area, with the utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `place-01 <place-01.rst>`_
+     - RTL after 3437db9, not committed
+     - placement
+     - +106.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 13,099 um2, 53.7%
+   * - `place-02 <place-02.rst>`_
+     - 1da30fc
+     - placement
+     - +132.6
+     - 0
+     - not run
+     - 0
+     - not run
+     - 13,783 um2, 53%
