@@ -1,6 +1,6 @@
 // Parameter-buffer page allocator of the GPU tiler.
 module pba #(
-  parameter GRANT_CACHE_DEPTH = 32       // a multiple of 4 from 16 to 48
+  parameter GRANT_CACHE_DEPTH = 16       // a multiple of 4 from 16 to 48
 ) (
   input  wire        gclk,
   input  wire        eclk,

@@ -159,8 +159,14 @@ module pba_grant_cache #(
   // REFILL
   // A new bank is taken only with no refill in flight, so at most one bank
   // answers this cache in any cycle.
+  // The pages granted in this cycle count as room already. Without them a
+  // burst of ALLOCs starts its refills a cycle late and drains a shallow
+  // cache. Only a three-bit compare waits for the grant.
   wire [7:0] room_sum = {2'd0, occupancy} + {2'd0, refills, 2'd0} + 8'd4;
-  wire       room = (room_sum <= {2'd0, refill_level});
+  wire [7:0] room_short = room_sum - {2'd0, refill_level};
+  wire       room_before_grant = (room_sum <= {2'd0, refill_level});
+  wire       room_after_grant = (room_short <= 8'd4) & (room_short[2:0] <= grant_count);
+  wire       room = room_before_grant | room_after_grant;
   wire       home_ge4 = bank_ge4[home_bank];
   wire       home_nonzero = bank_nonzero[home_bank];
   wire [2:0] target = home_ge4 ? home_bank : steal4_valid ? steal4_bank : home_nonzero ? home_bank : steal1_bank;
