@@ -8,7 +8,7 @@ package pba_model;
   localparam int REF_BANKS = 4;
   localparam int PAGES = 8192;
   localparam int BANK_PAGES = 1024;
-  localparam int DEPTH = 32;               // grant cache depth at its default
+  localparam int DEPTH = 16;               // grant cache depth at its default
   localparam int MAX_COUNT = 256;
   localparam int QUOTA_MAX = 65535;
   localparam int CONFIG_LATENCY = 4;
@@ -399,7 +399,7 @@ package pba_model;
       for (int c = 0; c < CORES && !found; c++) begin
         value = count[page];
         upto[c] = -1;
-        foreach (outstanding[c][i])
+        for (int i = 0; i < outstanding[c].size(); i++)
           if (!found && !outstanding[c][i].ordered && !outstanding[c][i].applied && outstanding[c][i].page == page) begin
             value = step_count(value, outstanding[c][i].delta);
             if (value == 0) begin
@@ -417,13 +417,13 @@ package pba_model;
 
       value = count[page];
       for (int c = 0; c < CORES; c++)
-        foreach (outstanding[c][i])
+        for (int i = 0; i < outstanding[c].size(); i++)
           if (value != 0 && !outstanding[c][i].ordered && !outstanding[c][i].applied && outstanding[c][i].page == page)
             value = step_count(value, outstanding[c][i].delta);
       if (value != 0)
         return 0;
       for (int c = 0; c < CORES; c++)
-        foreach (outstanding[c][i])
+        for (int i = 0; i < outstanding[c].size(); i++)
           if (count[page] != 0 && !outstanding[c][i].ordered && !outstanding[c][i].applied && outstanding[c][i].page == page)
             void'(apply_delta(c, i));
       return count[page] == 0;

@@ -926,10 +926,14 @@ module pba_tb;
   endtask
 
   task automatic release_page(input int c, input int page);
+    if (page < 0)
+      fail($sformatf("bench: core %0d has no page to release", c));
     send(c, request_word(0, OP_RELEASE, 0, page, 0));
   endtask
 
   task automatic delta(input int c, input int page, input int value);
+    if (page < 0)
+      fail($sformatf("bench: core %0d has no page for a delta", c));
     send(c, request_word(0, OP_DELTA, 0, page, value));
   endtask
 
@@ -1059,6 +1063,27 @@ module pba_tb;
     expect_status(c, status, what);
   endtask
 
+  // Every core allocates until it holds count pages. An ALLOC may be answered with fewer pages
+  // than it asks for, so the rest is asked for again.
+  task automatic hold_pages(input int count);
+    int need;
+    bit missing;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      missing = 0;
+      for (int c = 0; c < CORES; c++) begin
+        need = count - held_pages(c);
+        if (need > 0)
+          missing = 1;
+        for (; need > 0; need -= 4)
+          alloc(c, need < 4 ? need : 4);
+      end
+      if (!missing)
+        return;
+      wait_all(4000);
+    end
+    fail($sformatf("bench: the cores could not be given %0d pages each", count));
+  endtask
+
   task automatic pulse_greset();
     set_greset(0);
     tick(8);
@@ -1111,8 +1136,12 @@ module pba_tb;
     wait_all();
     tick(8);
     for (int b = 0; b < BANKS; b++)
-      if (model.bank_in_use[b] != count || kept[b].size() != count)
+      if (model.bank_in_use[b] != count || kept[b].size() != count) begin
+        for (int p = b * BANK_PAGES; p < (b + 1) * BANK_PAGES; p++)
+          if (model.count[p] > 0)
+            $display("page %0d has %0d references", p, model.count[p]);
         fail($sformatf("bench: bank %0d has %0d pages in use, %0d kept, expected %0d", b, model.bank_in_use[b], kept[b].size(), count));
+      end
   endtask
 
   task automatic open_window();
@@ -1636,10 +1665,7 @@ module pba_tb;
     // every counter up to the quota that a gclk reset leaves
     // 257 pages raised by 254 each, one of them by 253 instead, hold 65,534 references.
     pulse_greset();
-    for (int c = 0; c < CORES; c++)
-      for (int k = 0; k < 65; k++)
-        alloc(c, 4);
-    wait_all();
+    hold_pages(260);
     for (int c = 0; c < CORES; c++) begin
       for (int k = 0; k < 3; k++)
         release_page(c, take_page(c, -1));
@@ -1680,41 +1706,76 @@ module pba_tb;
     int refused;
     int full_page [CORES];
     int first_accepted [CORES];
+    int first_response [CORES];
+    int many_pages [CORES][$];
     start_run();
     tick(40);
 
-    // overflow and underflow, pipelined on one page
-    call(0, request_word(0, OP_ALLOC, 2, 0, 0), ST_OK, "ALLOC");
-    page = take_page(0, -1);
-    first = responses[0].size();
-    delta(0, page, 127);
-    delta(0, page, 127);
-    delta(0, page, 1);
-    delta(0, page, 1);
-    delta(0, page, 127);
-    delta(0, page, -128);
-    delta(0, page, -127);
-    delta(0, page, -2);
-    delta(0, page, -1);
-    wait_core(0);
-    responses_in_request_order(0, first, ordered);
+    // overflow and underflow, pipelined on one page of every core
+    hold_pages(2);
+    for (int c = 0; c < CORES; c++) begin
+      page = take_page(c, -1);
+      first_response[c] = responses[c].size();
+      delta(c, page, 127);
+      delta(c, page, 127);
+      delta(c, page, 1);
+      delta(c, page, 1);
+      delta(c, page, 127);
+      delta(c, page, -128);
+      delta(c, page, -127);
+      delta(c, page, -2);
+      delta(c, page, -1);
+    end
+    wait_all();
     limit_statuses = '{ST_OK, ST_OK, ST_OK, ST_ERROR, ST_ERROR, ST_OK, ST_OK, ST_ERROR, ST_OK};
-    for (int k = 0; k < 9; k++)
-      if (ordered[k].status != limit_statuses[k])
-        fail($sformatf("count limit step %0d answered %0d, expected %0d", k, ordered[k].status, limit_statuses[k]));
-    page = take_page(0, -1);
-    call(0, request_word(0, OP_DELTA, 0, page, -128), ST_ERROR, "DELTA -128 on one reference");
-    call(0, request_word(0, OP_DELTA, 0, page, 0), ST_OK, "DELTA 0");
-    call(0, request_word(0, OP_RELEASE, 0, page, 0), ST_OK, "RELEASE");
+    for (int c = 0; c < CORES; c++) begin
+      responses_in_request_order(c, first_response[c], ordered);
+      for (int k = 0; k < 9; k++)
+        if (ordered[k].status != limit_statuses[k])
+          fail($sformatf("core %0d: count limit step %0d answered %0d, expected %0d", c, k, ordered[k].status, limit_statuses[k]));
+    end
+    for (int c = 0; c < CORES; c++) begin
+      page = take_page(c, -1);
+      call(c, request_word(0, OP_DELTA, 0, page, -128), ST_ERROR, "DELTA -128 on one reference");
+      call(c, request_word(0, OP_DELTA, 0, page, 0), ST_OK, "DELTA 0");
+      call(c, request_word(0, OP_RELEASE, 0, page, 0), ST_OK, "RELEASE");
+    end
+
+    // order on each of many pages at the top count
+    // Every core sends +1 then -1 to each of 16 pages holding 256 references, back to back. The
+    // +1 must be refused and the -1 applied after it.
+    hold_pages(16);
+    for (int c = 0; c < CORES; c++) begin
+      many_pages[c] = {};
+      for (int k = 0; k < 16; k++) begin
+        page = take_page(c, -1);
+        many_pages[c].push_back(page);
+        delta(c, page, 127);
+        delta(c, page, 127);
+        delta(c, page, 1);
+      end
+    end
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < many_pages[c].size(); k++) begin
+        delta(c, many_pages[c][k], 1);
+        delta(c, many_pages[c][k], -1);
+      end
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < many_pages[c].size(); k++) begin
+        delta(c, many_pages[c][k], -127);
+        delta(c, many_pages[c][k], -127);
+        release_page(c, many_pages[c][k]);
+      end
+    wait_all();
 
     // order on one page with every delta buffer full
     // Each core takes a page to 256 references, stops taking responses and sends +1, -1, +1 over
     // and over. Swapping any two neighbours changes a status, so each core's order must hold
-    // through its whole buffer. Deltas to one page are applied one after another, so the buffers
-    // are given 500 cycles to reach the stalled limit.
-    for (int c = 0; c < CORES; c++)
-      alloc(c, 1);
-    wait_all();
+    // through its whole buffer. An ALLOC arrives while the buffer is full. Deltas to one page are
+    // applied one after another, so the buffers are given 500 cycles to reach the stalled limit.
+    hold_pages(1);
     for (int c = 0; c < CORES; c++) begin
       full_page[c] = take_page(c, -1);
       delta(c, full_page[c], 127);
@@ -1725,8 +1786,11 @@ module pba_tb;
     for (int c = 0; c < CORES; c++) begin
       rsp_mode[c] = READY_OFF;
       first_accepted[c] = accepted[c];
-      for (int k = 0; k < 30; k++)
+      for (int k = 0; k < 30; k++) begin
+        if (k == 18)
+          alloc(c, 1);
         delta(c, full_page[c], k % 3 == 1 ? -1 : 1);
+      end
     end
     tick(500);
     for (int c = 0; c < CORES; c++)
@@ -1788,9 +1852,10 @@ module pba_tb;
     call(7, request_word(0, OP_DELTA, 0, first, -1), ST_ERROR, "DELTA -1 into a full bank");
     call(7, request_word(0, OP_DELTA, 0, 7 * BANK_PAGES + 513, -3), ST_ERROR, "DELTA -3 on a free page");
     for (int c = 0; c < CORES; c++)
-      for (int r = 0; r < REF_BANKS; r++)
-        call(c, request_word(0, OP_RELEASE, 0, (c + 1) % BANKS * BANK_PAGES + 600 + 4 * c + r, 0), ST_ERROR,
-             "RELEASE of a free page into a full bank");
+      for (int b = 0; b < BANKS; b++)
+        for (int r = 0; r < REF_BANKS; r++)
+          release_page(c, b * BANK_PAGES + 600 + 4 * c + r);
+    wait_all();
     for (int b = 0; b < BANKS; b++)
       model.bank_full[b] = 0;
     configure(REG_THRESHOLD, 0, 512);
@@ -1835,29 +1900,31 @@ module pba_tb;
     int earlier;
     int page;
     int freed;
-    int depth_limit;
     start_run();
     tick(40);
     configure(REG_THRESHOLD, 0, 0);
     start = cycle;
 
     // frees and pops meet in every bank
-    // Core b allocates from its own bank, first as fast as the bank pops and then at half that
-    // rate, while the other cores release those pages as fast as they merge. The staging register
-    // of bank b then fills, serves pops and spills between them.
+    // Core b first allocates alone from its own bank. The other cores then release those pages as
+    // fast as they merge, with the bank idle, and after that while core b allocates again at a
+    // rate that changes every ten cycles. The staging register of bank b fills, spills and
+    // serves pops.
     freed = 0;
     for (int b = 0; b < BANKS; b++) begin
       alloc_size[b] = 4;
       token_rate[b] = 4.0;
       gen_mode[b] = GEN_ALLOC;
-      for (int i = 0; i < 120; i++) begin
-        if (i % 10 == 0) begin
+      tick(40);
+      gen_mode[b] = GEN_OFF;
+      for (int i = 0; i < 160; i++) begin
+        if (i >= 60 && i % 10 == 0) begin
           token_rate[b] = 0.5 * $urandom_range(1, 8);
-          depth_limit = $urandom_range(0, 4);
+          gen_mode[b] = GEN_ALLOC;
         end
         tick();
         for (int r = 0; r < REF_BANKS; r++)
-          while (idle_pages[b][r].size() > 0 && pending[(b + 1 + freed % 7) % CORES].size() < depth_limit) begin
+          while (idle_pages[b][r].size() > 0 && pending[(b + 1 + freed % 7) % CORES].size() < 4) begin
             release_page((b + 1 + freed % 7) % CORES, idle_pages[b][r].pop_front());
             freed++;
           end
