@@ -178,9 +178,9 @@ Order and timing
 Refills and steals
 ------------------
 
-Each grant cache holds up to ``GRANT_CACHE_DEPTH`` pages and refills itself
-four pages at a time while its occupancy plus the pages in flight plus four is
-at most the refill level. A refill goes to the core's home bank. When the home
+Each grant cache holds up to ``GRANT_CACHE_DEPTH`` pages (16) and refills
+itself four pages at a time while its occupancy after the cycle's grants, plus
+the pages in flight, plus four, is at most the refill level. A refill goes to the core's home bank. When the home
 bank's registered free count is below four, the refill goes to a steal bank
 instead: among the banks whose count is at least four and within 64 of the
 fullest, the entry of rank (core index modulo their number), in bank order.

@@ -153,11 +153,37 @@ Pins
   south edge carries the other 187.
 
 Sizes
-  We planned 8,200 um2 of standard cells in the synthesized scan netlist
-  (about 12,900 scan flops at 0.36 um2 and the rest at about 0.095 um2) and
-  8,427 um2 of macros (12 x 16.72 x 42 um). At 52% that gives a core of about
-  32,000 um2, about 146 um wide and 219 um tall. The clock tree, repair and
-  hold buffers come on top, so the routed block ends above 52%.
+  We planned about 50,000 cells, 8,200 um2 of standard cells in the
+  synthesized scan netlist (about 12,900 scan flops) and 8,427 um2 of macros
+  (12 x 16.72 x 42 um). The first synthesis of the full RTL gave far more,
+  because the delta buffers, their landing slots and the oldest-first order
+  hold about as many flops as the grant caches and ports together. The grant
+  cache depth moves the count by about 270 cells a page of depth, as the
+  synthesis of commit 17b8ed6 shows.
+
+  ======= ======= ======= ==============
+  Depth   Cells   Flops   Cell area um2
+  ======= ======= ======= ==============
+  16      70,145  19,307  11,059
+  32      74,389  21,035  11,848
+  48      77,200  22,763  12,580
+  ======= ======= ======= ==============
+
+  No accepted depth comes near 50,000, so we set ``GRANT_CACHE_DEPTH`` to 16,
+  the nearest, and the planned size is corrected to about 70,000 cells and
+  19,300 flops. The grant rate holds at 16 (the bench's workload run), and
+  the refill of a cache is sent from its occupancy after the cycle's grants,
+  so an ALLOC of four behind a burst still finds its pages.
+
+Outline
+  The outline was frozen with the RTL. The synthesized scan netlist at depth
+  16 holds 12,483 um2 of cells, counting each flop at its scan twin's area,
+  and the macros 8,427 um2. At 52% that is a core of 40,213 um2, and at a
+  height of 1.5 times the width the core is 3,032 sites by 910 rows, 163.728
+  by 245.700 um. The die adds a margin of 1.08 um (four rows) on each side, so
+  it is 165.888 by 247.860 um. The clock tree, repair and hold buffers come on
+  top, so the routed block ends above 52%. From here on a change of RTL needs
+  a reason from a report, a review or a failing test.
 
 Clocks, resets and modes
 ------------------------

@@ -54,9 +54,16 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 
+# The outline was frozen with the RTL, from the synthesized scan netlist at
+# the target utilization and aspect ratio. Without a frozen size it is sized
+# again from the netlist.
 set core_area [expr {($cell_area + $macro_area) / ($env(CORE_UTILIZATION) / 100.0)}]
 set sites [expr {round(sqrt($core_area / $env(CORE_ASPECT_RATIO)) / $site_width)}]
 set rows [expr {round(sqrt($core_area * $env(CORE_ASPECT_RATIO)) / $row_height)}]
+if {[info exists env(CORE_SITES)] && $env(CORE_SITES) ne ""} {
+    set sites $env(CORE_SITES)
+    set rows $env(CORE_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin $env(CORE_MARGIN)

@@ -7,6 +7,7 @@ export NUM_CORES = 4
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export SRAM_MASTER = fakeram_256x64
 export TECH_LEF
+export RCX_RULES
 export SC_LEF = $(SC_LEFS)
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export LIB_FILES = $(LIB_SS)
@@ -17,6 +18,9 @@ export LIB_FILES = $(LIB_SS)
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
+# Frozen outline: a core of 3,032 sites by 910 rows (163.728 x 245.700 um).
+export CORE_SITES = 3032
+export CORE_ROWS = 910
 export PLACE_SITE = asap7sc7p5t
 export MAKE_TRACKS = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export FREE_BANK_REGEX = free[^0-9]*([0-9]+)
@@ -57,3 +61,38 @@ export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 # PLACEMENT
 export PLACE_DENSITY = 0.62
 export SETUP_SLACK_MARGIN = 94
+
+# CORNERS
+# From the clock tree on, setup is repaired at the slow corner and hold at the
+# fast one, in the same session.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_SS)
+export FAST_LIB_FILES = $(LIB_FF)
+
+# CLOCK TREE
+export CLOCK_PORT = gclk
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW = 50
+export CTS_MAX_SLEW = 60
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export SRAM_CLOCK_LEAD = 20 40
+export SRAM_CLOCK_TRIALS = 10
+export SRAM_CLOCK_REACH = 80
+export SRAM_CLOCK_TOLERANCE = 5
+export CLOCK_NDR = CLOCK_2S
+export CLOCK_NDR_LAYERS = M5:M7
+export CTS_SETUP_SLACK_MARGIN = 47
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export ROUTE_SETUP_SLACK_MARGIN = 0
+export ROUTE_START_SLACK = 20
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# FINISH
+export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/KLayout/asap7.lyt
+export GDS_ALLOW_EMPTY = fakeram_256x64
