@@ -31,7 +31,7 @@ First review
      - Each bank queue picks from the first four entries of a buffer with no
        older entry for the same page. The rate is defined for backlogged
        buffers with pages spread over the banks.
-     - ``workload`` (merge rate), ``hot_page``
+     - ``workload`` (merge rate), ``hotpage``
    * - Quota as granted minus released wraps or escapes when a page is handed
        from one core to another.
      - serious
@@ -41,7 +41,7 @@ First review
    * - An ALLOC waiting for a held refill ties grants to ``pr_ack``.
      - moderate
      - The hold stops only new refills. An ALLOC waits for refills in flight.
-     - ``low_water``
+     - ``lowwater``
    * - A configuration packet cannot reach a core 250 um away in the cycle it
        is accepted.
      - moderate
@@ -54,7 +54,7 @@ First review
    * - Low water never re-arms when a round ends with the sum still low.
      - serious
      - Re-arm at PR_DONE, with no hysteresis.
-     - ``low_water`` (two rounds back to back)
+     - ``lowwater`` (two rounds back to back)
    * - With every bank empty a cache keeps sending empty steals, so an ALLOC
        is never answered.
      - serious
@@ -73,17 +73,17 @@ First review
      - serious
      - After its reset the ``gclk`` side waits for the synchronized
        acknowledge to read low, and queues PR_DONE when init ends.
-     - ``gclk_reset``
+     - ``greset``
    * - Pending flags lose the order and number of events while ``eclk`` is in
        reset or not ready.
      - moderate
      - A four-entry event queue with an overflow bit.
-     - ``eclk_reset``
+     - ``ereset``
    * - ``pr_ack`` is not ordered with the core's own releases.
      - moderate
      - A core pulses ``pr_ack`` after its last release is accepted, and the
        drain covers deltas accepted up to the last acknowledgement.
-     - ``low_water``
+     - ``lowwater``
    * - Strips of 24 um would hold 90% of the flops at about 76% local density
        before the tree and repair.
      - serious
@@ -125,14 +125,14 @@ Second review
      - The ``eclk`` side notes a request that fell while it offered an event,
        completes that event without raising the acknowledge, and serves the
        next request after it.
-     - ``gclk_reset``
+     - ``greset``
    * - With the event queue full, the newest event is dropped, which can be
        the last PR_DONE, so the command processor sees a round that never
        ends.
      - serious
      - A new event overwrites the newest waiting entry and sets its overflow
        bit, so the last event delivered gives the current state.
-     - ``eclk_reset``
+     - ``ereset``
    * - Two cores share home bank 0, which holds four pages. One wins them, and
        the other's ALLOC answers EMPTY with thousands of pages free elsewhere.
      - serious

@@ -35,3 +35,21 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
      - 0
      - not run
      - 13,783 um2, 53%
+   * - `place-03 <place-03.rst>`_
+     - 618f365
+     - placement
+     - +180.9
+     - 0
+     - not run
+     - 0
+     - not run
+     - 21,533 um2 design area, 54%
+   * - `route-01 <route-01.rst>`_
+     - before 17b8ed6, scripts not committed
+     - routed, GDS
+     - -9.9 (reset input), +25.1 between registers
+     - -9.9
+     - +8.0
+     - 0
+     - 0
+     - 14,865 um2, 56.3%
