@@ -1287,6 +1287,7 @@ module pba_tb;
   // RUN: REFILL LATENCY
   task automatic test_latency();
     response_t response;
+    int first_burst [CORES];
     int longest;
     int interval;
     int widest;
@@ -1307,16 +1308,36 @@ module pba_tb;
           longest = response.answered - response.accepted;
         tick(2);
       end
-    first = responses[1].size();
-    for (int k = 0; k < 8; k++)
-      alloc(1, 1 + k % 4);
-    wait_core(1);
-    for (int k = first; k < responses[1].size(); k++)
-      if (responses[1][k].answered - responses[1][k].accepted > longest)
-        longest = responses[1][k].answered - responses[1][k].accepted;
+    for (int c = 0; c < CORES; c++) begin
+      first_burst[c] = responses[c].size();
+      for (int k = 0; k < 8; k++)
+        alloc(c, 1 + k % 4);
+    end
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      for (int k = first_burst[c]; k < responses[c].size(); k++)
+        if (responses[c][k].answered - responses[c][k].accepted > longest)
+          longest = responses[c][k].answered - responses[c][k].accepted;
     figure_count("hit_latency_max", longest);
     if (longest > HIT_LATENCY)
       fail($sformatf("an ALLOC from a full cache took %0d cycles", longest));
+
+    // one page a cycle to every core, one ALLOC at a time
+    for (int c = 0; c < CORES; c++) begin
+      alloc_size[c] = 1;
+      token_rate[c] = 1.0;
+      gen_mode[c] = GEN_ALLOC;
+    end
+    tick(40);
+    open_window();
+    tick(200);
+    close_window();
+    stop_generators();
+    wait_all();
+    figure("single_page_grants_per_cycle", rate(window_grants, window_cycles));
+    for (int c = 0; c < CORES; c++)
+      if (window_core_grants[c] < window_cycles - 2)
+        fail($sformatf("core %0d received %0d single pages in %0d cycles", c, window_core_grants[c], window_cycles));
 
     // refill level 4, core 2 alone on its bank
     configure(REG_LEVEL, 0, 4);
@@ -2069,6 +2090,25 @@ module pba_tb;
     call(0, request_word(0, OP_DELTA, 0, hot, -127), ST_OK, "DELTA -127 on the hot page");
     call(0, request_word(0, OP_RELEASE, 0, hot, 0), ST_OK, "RELEASE of the hot page");
     call(0, request_word(0, OP_DELTA, 0, mate, -101), ST_OK, "DELTA -101 freeing its neighbour");
+
+    // every core aims at one reference bank
+    // Each core keeps more deltas waiting than its buffer holds, all to different pages of that
+    // bank, so every buffer stays full and picks its oldest entry in every cycle.
+    for (int c = 0; c < CORES; c++) begin
+      alloc_size[c] = 0;
+      delta_credit[c] = 24;
+      bank_mask[c] = 4'b1 << bank;
+      gen_mode[c] = GEN_MIXED;
+    end
+    tick(60);
+    open_window();
+    tick(300);
+    close_window();
+    stop_generators();
+    wait_all();
+    figure("one_bank_merges_per_cycle", rate(window_merges, window_cycles));
+    if (hundredths(window_merges, window_cycles) < 0.5)
+      fail($sformatf("%0d deltas to one reference bank answered in %0d cycles, below one every two cycles", window_merges, window_cycles));
   endtask
 
   // A quota packet accepted in cycle written takes effect for requests accepted from written + 1 to
