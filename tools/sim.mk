@@ -10,7 +10,10 @@ BENCH_POPPY = $(BENCH_DIR)/poppy
 POPPY_SEED ?= 1
 POPPY_FLAGS = --top pba_tb --seed $(POPPY_SEED) --threads 4 --build-threads 4 --cache $(BENCH_POPPY)/cache
 
-.PHONY: bench-poppy
+.PHONY: bench-poppy bench-four-state
+
+# The name that the rest of the project uses.
+bench-four-state: bench-poppy
 
 $(BENCH_POPPY)/files.f: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_POPPY)
