@@ -16,7 +16,8 @@ endif
 include flow/settings.mk
 include $(wildcard tools/*.mk)
 
-.PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean
+.PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean \
+    cts route eco finish gds check-clock signoff
 .DELETE_ON_ERROR:
 
 all: place report picture check-floorplan
@@ -57,6 +58,39 @@ place: $(RESULTS_DIR)/3_place.odb
 $(RESULTS_DIR)/3_place.odb: flow/place.tcl $(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE)
 	$(call stage,3_place,flow/place.tcl)
 
+cts: $(RESULTS_DIR)/4_cts.odb
+$(RESULTS_DIR)/4_cts.odb: flow/cts.tcl $(RESULTS_DIR)/3_place.odb $(SDC_FILE)
+	$(call stage,4_cts,flow/cts.tcl)
+
+route: $(RESULTS_DIR)/5_route.odb
+$(RESULTS_DIR)/5_route.odb: flow/route.tcl $(RESULTS_DIR)/4_cts.odb
+	$(call stage,5_route,flow/route.tcl)
+
+# The open extractor gives the ECO the parasitics that sign-off reads.
+$(RESULTS_DIR)/5_route.rcx.spef: flow/extract.tcl $(RESULTS_DIR)/5_route.odb
+	STAGE=5_route $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/5_extract.log 2>&1
+
+eco: $(RESULTS_DIR)/5_eco.odb
+$(RESULTS_DIR)/5_eco.odb: flow/eco.tcl $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.rcx.spef
+	$(call stage,5_eco,flow/eco.tcl)
+
+finish: $(RESULTS_DIR)/6_final.odb
+$(RESULTS_DIR)/6_final.odb: flow/finish.tcl $(RESULTS_DIR)/5_eco.odb
+	$(call stage,6_final,flow/finish.tcl)
+
+# The GDS is streamed from the final DEF by KLayout, with the cells' own
+# layouts. The SRAM has no layout in the kit and stays an empty box.
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: $(RESULTS_DIR)/6_final.gds
+$(RESULTS_DIR)/6_final.gds: flow/merge_gds.py $(RESULTS_DIR)/6_final.odb
+	@start=$$(date +%s); \
+	$(PYTHON) flow/merge_gds.py --def $(RESULTS_DIR)/6_final.def --tech $(KLAYOUT_TECH_FILE) \
+	    --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(SC_GDS) --top $(DESIGN_NAME) \
+	    --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOG_DIR)/6_gds.log 2>&1; status=$$?; \
+	echo "6_gds $$(( $$(date +%s) - start )) s, exit $$status" >> $(LOG_DIR)/times.txt; \
+	tail -n 3 $(LOG_DIR)/6_gds.log; exit $$status
+
 # REPORTS
 # The open tool draws the picture and runs the floorplan check, from the DEF.
 OPENROAD = openroad -exit -no_splash -threads $(NUM_CORES)
@@ -65,15 +99,45 @@ report: $(REPORTS_DIR)/3_place_timing.rpt
 $(REPORTS_DIR)/3_place_timing.rpt: flow/report_place.tcl $(RESULTS_DIR)/3_place.odb
 	$(call stage,3_report,flow/report_place.tcl)
 
-picture: $(REPORTS_DIR)/3_place.png
+picture: $(REPORTS_DIR)/3_place.png $(REPORTS_DIR)/6_final.png
 $(REPORTS_DIR)/3_place.png: flow/picture.tcl $(RESULTS_DIR)/3_place.odb
 	QT_QPA_PLATFORM=offscreen STAGE=3_place $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/3_picture.log 2>&1
+
+$(REPORTS_DIR)/6_final.png: flow/picture.tcl $(RESULTS_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1
+
+# The small picture of the README, from the placed block.
+doc/layout.png: flow/picture.tcl $(RESULTS_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen STAGE=3_place PICTURE_RESOLUTION=0.25 PICTURE=$@ \
+	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
 
 # CHECKS
 check-floorplan: $(RESULTS_DIR)/3_place.odb
 	@mkdir -p $(LOG_DIR)
 	@$(OPENROAD) scripts/check_floorplan.tcl > $(LOG_DIR)/check_floorplan.log 2>&1; status=$$?; \
 	grep -E '^(ok|MISS|Error|check_floorplan)' $(LOG_DIR)/check_floorplan.log; exit $$status
+
+# The clock check reads the final DEF unless told another, such as the tree's
+# own checkpoint.
+export CLOCK_CHECK_DEF ?= $(RESULTS_DIR)/6_final.def
+
+check-clock: $(CLOCK_CHECK_DEF)
+	@mkdir -p $(LOG_DIR)
+	@$(OPENROAD) scripts/check_clock.tcl > $(LOG_DIR)/check_clock.log 2>&1; status=$$?; \
+	grep -E '^(gclk|eclk|SRAM|MISS|Error|check_clock)' $(LOG_DIR)/check_clock.log; exit $$status
+
+# SIGN-OFF
+# Everything is built again from a clean tree. The sign-off command and the
+# block's own checks all run, and the target fails if any of them fails.
+OWN_CHECKS = check-floorplan check-clock
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/pba.toml || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(RESULTS_DIR)

@@ -10,4 +10,8 @@ set hidden {}
 foreach control {Nets/Power Nets/Ground} {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.15 {*}$hidden $env(REPORTS_DIR)/$env(STAGE).png
+set resolution 0.15
+if {[info exists env(PICTURE_RESOLUTION)]} { set resolution $env(PICTURE_RESOLUTION) }
+set picture $env(REPORTS_DIR)/$env(STAGE).png
+if {[info exists env(PICTURE)]} { set picture $env(PICTURE) }
+save_image -resolution $resolution {*}$hidden $picture

@@ -79,9 +79,14 @@ export CTS_MAX_SLEW = 60
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export SRAM_CLOCK_LEAD = 20 40
+# The tree aims above the middle of the window. Routing moved the leads by -10
+# to +15 ps from their estimates, and the ECO trims a lead that came out high
+# with a delay that it measures, where a new tap for a low one is foretold.
+export SRAM_CLOCK_AIM = 35
 export SRAM_CLOCK_TRIALS = 10
 export SRAM_CLOCK_REACH = 80
 export SRAM_CLOCK_TOLERANCE = 5
+export SRAM_CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
 export CLOCK_NDR = CLOCK_2S
 export CLOCK_NDR_LAYERS = M5:M7
 export CTS_SETUP_SLACK_MARGIN = 47
