@@ -89,23 +89,25 @@ First review
      - serious
      - Strips of about 35 um and channels of about 10 um, with the strips
        taking the south band's corners.
-     - placement run: density map and legalization displacement
+     - runs place-01 to place-03 (global-route congestion); the density map
+       and legalization displacement are not recorded yet
    * - The area estimate of 7,300 um2 was below the smallest cells allowed.
      - moderate
      - About 8,200 um2 and a core of about 146 x 219 um, sized again from the
        first synthesis.
-     - first synthesis area report
+     - first synthesis area report, in the implementation plan (Sizes)
    * - Hold into 888 SRAM input pins at FF could need seven buffers an input
        if the macros are clocked late.
      - moderate
      - SRAM clock pins 20 to 40 ps early, at most two hold buffers an input,
        none on the read-modify-write loop.
-     - clock-tree run: hold report and buffer count
+     - run route-01 (SRAM clock lead, hold after routing); the hold buffer
+       count per SRAM input is not recorded yet
    * - 80 ps of skew does not keep port registers within sign-off's 59 ps of
        the mean arrival.
      - moderate
      - Port registers within 30 ps of the mean at every corner.
-     - clock-tree run: port-register arrivals
+     - run route-01 (port registers within 12.4 ps of the mean)
 
 Second review
 -------------

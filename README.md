@@ -79,7 +79,7 @@ synthesis, layout, simulation and equivalence tools listed in
 |---|---|
 | `bash .ci/run` | the test command: specification lock, design, bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
 | `make bench` | every bench run in Verilator |
-| `make bench-poppy` | every bench run in the four-state simulator |
+| `make bench-four-state` | every bench run in the four-state simulator |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan, placement |
 | `make check-floorplan` | the floorplan and scan targets on the placed design |
