@@ -53,3 +53,12 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
      - 0
      - 0
      - 14,865 um2, 56.3%
+   * - `signoff-01 <signoff-01.rst>`_
+     - route-01 database, bench at 2792dfd
+     - whole sign-off run
+     - -18.7 (reset input bound)
+     - -18.7
+     - met at FF
+     - 0
+     - 0 (router), LVS pass
+     - as route-01

@@ -13,9 +13,10 @@ The picture is the placed block of run place-03 (commit 618f365), drawn by
 macro columns, reference banks in the centre, the core strips along the west
 and east edges, and the command, event and clock entry along the south edge.
 
-**The block is not signed off.** No whole sign-off run has been made yet. The
-RTL and the outline are frozen (commit 618f365). The open items are in
-`signoff/pending` and below.
+**The block is not signed off.** The one whole sign-off run (signoff-01) read
+the database of the first route, made before the grant cache depth moved to
+16, and did not pass. The RTL and the outline are frozen (commit 618f365).
+The open items are in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -42,8 +43,10 @@ depth moved from 32 to 16, and are marked so.
 | SLVT share | at most 28% of cells | 1.5% after placement | place-02, 1da30fc |
 | Cells | about 50,000 planned, corrected to about 70,000 | 70,118 after synthesis at depth 16 | synthesis, 618f365 |
 | Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass | sign-off `--only`, 618f365 |
-| Static IR drop | 2% per rail | not run | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS, routing | clean | sign-off pass on all three | signoff-01, route-01 database |
+| Grid, electrical, crossings, equivalence | pass | sign-off pass | signoff-01, route-01 database |
+| Sign-off setup slack | 0 ps at SS | -18.7 ps on the reset input bound alone, hold met | signoff-01, route-01 database |
+| Static IR drop | 2% per rail | see runs/signoff-01.rst | signoff-01, route-01 database |
 
 ## Status
 
@@ -59,10 +62,13 @@ Closed:
 - RTL freeze and the frozen outline.
 
 Open, each in `signoff/pending`:
-- no whole sign-off run yet, and no run of the frozen RTL past placement;
+- no `make signoff` from a clean checkout yet, and no run of the frozen RTL
+  past placement;
 - the clock tree stage fails its hold repair on the frozen outline, and four
   SRAMs lead their flops by less than 20 ps or more than 40 ps;
-- the reset input bound is missed by 9.9 ps after routing;
+- the reset input bound is missed by 18.7 ps in sign-off (signoff-01);
+- the gate-level runs of signoff-01 compared an older netlist with the
+  current bench;
 - the scan shift simulation and the four-state netlist simulation are not
   written;
 - the RC correlation on the flow's own routed block is not measured.
