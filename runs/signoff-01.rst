@@ -28,6 +28,8 @@ lvs          pass    7 of 7 items
 placement    pass    4 of 4 items
 macros       pass    7 of 7 items
 routing      pass    6 of 6 items
+drc          pass    3 of 3 items
+mutants      pass    2 of 2 items
 electrical   pass    13 of 13 items
 parasitics   pass
 corners      pass    11 of 11 items
@@ -49,3 +51,8 @@ Causes and fixes:
   synchronizers at their pins before placement.
 - The gate-level runs compare a depth-32 netlist with a depth-16 bench, so
   they say nothing yet. They must pass on the netlist of the frozen RTL.
+
+Checks that had not ended when this record was written (power, ir, rtl,
+clocks, exceptions, goals, record) are not reported here. The rtl check
+compares the route-01 netlist with the depth-16 RTL, so it cannot pass on
+this database.

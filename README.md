@@ -46,7 +46,7 @@ depth moved from 32 to 16, and are marked so.
 | DRC, LVS, routing | clean | sign-off pass on all three | signoff-01, route-01 database |
 | Grid, electrical, crossings, equivalence | pass | sign-off pass | signoff-01, route-01 database |
 | Sign-off setup slack | 0 ps at SS | -18.7 ps on the reset input bound alone, hold met | signoff-01, route-01 database |
-| Static IR drop | 2% per rail | see runs/signoff-01.rst | signoff-01, route-01 database |
+| Static IR drop | 2% per rail | not judged yet (power and ir had not ended when signoff-01 was recorded) | |
 
 ## Status
 
