@@ -272,7 +272,7 @@ proc read_modify_write_cells {} {
     return $cells
 }
 
-proc repair_hold {} {
+proc repair_hold {margin} {
     set nets {}
     dict for {name cell} [read_modify_write_cells] {
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -288,7 +288,7 @@ proc repair_hold {} {
 
     if {[llength $held]} { set_dont_touch $held }
     unset_dont_use $::tech_hold_fix
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $margin
     set_dont_use $::tech_hold_fix
     if {[llength $held]} { unset_dont_touch $held }
 

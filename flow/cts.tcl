@@ -158,7 +158,7 @@ repair_design
 repair_timing -setup -setup_margin $env(CTS_SETUP_SLACK_MARGIN)
 
 # HOLD
-repair_hold
+repair_hold $env(HOLD_SLACK_MARGIN)
 
 # LEGALIZATION
 detailed_placement

@@ -105,8 +105,10 @@ if {$limits} { repair_design }
 if {$setup < $env(ROUTE_SETUP_SLACK_MARGIN)} {
     repair_timing -setup -setup_margin $env(ROUTE_SETUP_SLACK_MARGIN)
 }
-# A changed SRAM clock moves hold into that SRAM, which is repaired again.
-if {$hold < 0 || [llength $early]} { repair_hold }
+# A changed SRAM clock moves hold into that SRAM, which is repaired again. On
+# the sign-off extraction a small margin serves, where the full one would pad
+# thousands of scan paths that already meet hold.
+if {$hold < 0 || [llength $early]} { repair_hold $env(ECO_HOLD_SLACK_MARGIN) }
 detailed_placement
 
 set touched {}
