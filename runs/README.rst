@@ -62,3 +62,12 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
      - 0
      - 0 (router), LVS pass
      - as route-01
+   * - `route-02 <route-02.rst>`_
+     - f979f68 scripts, earlier netlist, frozen outline
+     - routed, GDS
+     - -14.3 (reset input bound), +47.9 between registers
+     - -14.3
+     - +6.4
+     - 0
+     - 0
+     - 58.46%
