@@ -91,9 +91,26 @@ set_input_delay {*}$eclk_outside -max 2000 [get_ports erst_n]
 set_input_delay {*}$eclk_outside -min 0 [get_ports erst_n]
 
 # Both resets are asynchronous at the pins and meet a two-flop synchronizer in
-# their own domain. The bound keeps the wire to the first stage within 300 ps
-# of the pin, whatever the clock tree does, and hold has no meaning there.
-set_max_delay 2300 -ignore_clock_latency -from [get_ports {grst_n erst_n}]
+# their own domain, and hold has no meaning there. The bound keeps the wire to
+# the first stage within 300 ps of the pin. Like every port budget, the reset's
+# input delay counts from the mean clock arrival once the tree is built, so the
+# bound adds that arrival: the bound ignores the latency at the capturing flop,
+# not the latency that the input delay carries. Before the tree the arrival is
+# 0. A session that loads both corners takes the slow corner's arrival, the
+# larger; a session of one corner takes its own.
+proc reset_clock_arrival {clock} {
+    if {[catch {mean_clock_arrival $clock} arrival]} {
+        if {![string match "mean_clock_arrival: name one of the corners*" $arrival]} {
+            error $arrival
+        }
+        set arrival [mean_clock_arrival $clock slow]
+    }
+    return $arrival
+}
+set_max_delay [expr {2300 + [reset_clock_arrival gclk]}] -ignore_clock_latency \
+    -from [get_ports grst_n]
+set_max_delay [expr {2300 + [reset_clock_arrival eclk]}] -ignore_clock_latency \
+    -from [get_ports erst_n]
 set_false_path -hold -from [get_ports {grst_n erst_n}]
 
 # CLOCK CROSSINGS
