@@ -15,6 +15,7 @@ include $(TECH_DIR)/kit.mk
 endif
 include flow/settings.mk
 include $(wildcard tools/*.mk)
+include flow/tech/rc.mk
 
 .PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean \
     cts route eco finish gds check-clock signoff
@@ -130,12 +131,13 @@ check-clock: $(CLOCK_CHECK_DEF)
 # Everything is built again from a clean tree. The sign-off command and the
 # block's own checks all run, and the target fails if any of them fails.
 OWN_CHECKS = check-floorplan check-clock
+SIGNOFF_FLAGS ?= --record -j 12
 
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
-	signoff run signoff/pba.toml || status=1; \
+	signoff run $(SIGNOFF_FLAGS) signoff/pba.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 

@@ -3,7 +3,7 @@
 
 # DESIGN
 export DESIGN_NAME = pba
-export NUM_CORES = 4
+export NUM_CORES = 8
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 export SRAM_MASTER = fakeram_256x64
 export TECH_LEF
