@@ -256,7 +256,13 @@ read-modify-write loop         SRAM clock to data 218 ps plus 10% for its typica
                                mux, SRAM setup 50 ps: about 850 ps at SS
 steal and cross-width refill   one registered crossing of up to about 250 um, 110 to
                                210 ps of repeated wire at SS
+reset inputs                   2.0 ns outside, counted from the mean clock arrival
+                               like every port, and at most 300 ps of wire from the
+                               pin to the synchronizer's first stage
 ============================== ======================================================
+
+The block is one flat level, so the sign-off command's own setup and hold
+analysis is its flat timing, and no separate flat timing run exists.
 
 Flow
 ----
