@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $sram_master} continue
     set centre [mean_arrival [launching_flops $inst] slow]
     set lead [expr {$centre - [clock_arrival [get_pins [$inst getName]/clk] slow]}]
-    if {$lead > $lead_max} { lappend early [list $inst $centre $lead] }
+    if {$lead > $lead_max - $env(SRAM_CLOCK_ECO_GUARD)} { lappend early [list $inst $centre $lead] }
     if {$lead < $lead_min} { lappend late [list $inst $centre $lead] }
 }
 puts [format "eco: setup between registers %.1f ps, hold %.1f ps, %d limit violations, %d SRAMs too early, %d too late" \

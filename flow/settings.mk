@@ -99,6 +99,10 @@ export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
 export ECO_HOLD_SLACK_MARGIN = 5
+# The ECO measures the SRAM leads before its own hold repair and reroute, and
+# the final extraction put one of them 0.5 ps above the window after the ECO
+# had passed it, so a lead within this guard of the top is trimmed too.
+export SRAM_CLOCK_ECO_GUARD = 3
 
 # FINISH
 export FILL_CELLS = $(foreach vt,L R SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
