@@ -21,6 +21,9 @@ include flow/tech/rc.mk
     cts route eco finish gds check-clock signoff
 .DELETE_ON_ERROR:
 
+# The included rules would otherwise make their first target the default.
+.DEFAULT_GOAL := all
+
 all: place report picture check-floorplan
 
 # STAGES
@@ -107,9 +110,9 @@ $(REPORTS_DIR)/3_place.png: flow/picture.tcl $(RESULTS_DIR)/3_place.odb
 $(REPORTS_DIR)/6_final.png: flow/picture.tcl $(RESULTS_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1
 
-# The small picture of the README, from the placed block.
-doc/layout.png: flow/picture.tcl $(RESULTS_DIR)/3_place.odb
-	QT_QPA_PLATFORM=offscreen STAGE=3_place PICTURE_RESOLUTION=0.25 PICTURE=$@ \
+# The small picture of the README, from the routed block.
+doc/layout.png: flow/picture.tcl $(RESULTS_DIR)/6_final.odb
+	QT_QPA_PLATFORM=offscreen STAGE=6_final PICTURE_RESOLUTION=0.25 PICTURE=$@ \
 	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
 
 # CHECKS
@@ -130,7 +133,7 @@ check-clock: $(CLOCK_CHECK_DEF)
 # SIGN-OFF
 # Everything is built again from a clean tree. The sign-off command and the
 # block's own checks all run, and the target fails if any of them fails.
-OWN_CHECKS = check-floorplan check-clock
+OWN_CHECKS = check-floorplan check-clock check-scan check-xprop
 SIGNOFF_FLAGS ?= --record -j 12
 
 signoff:
