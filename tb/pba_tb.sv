@@ -123,9 +123,12 @@ module pba_tb;
   localparam int RESET_ACTS = 6;           // cycles of reset before its outputs are judged
   localparam int HIT_LATENCY = 3;
   localparam int REFILL_INTERVAL = 9;
+  localparam int REFILL_STEPS = 6;         // from the grant that sends a refill to the first grant of its pages
   localparam int EMPTY_LATENCY = 16;
   localparam int STALL_LEAST = 22;         // 16 delta entries, 4 finished-delta slots, 2 output entries
   localparam int STALL_MOST = 26;
+  localparam int STALL_UNORDERED = 7;      // finished-delta slots, output entries, the buffer's response register
+  localparam int STALL_SETTLE = 120;
   localparam int PROGRESS_LIMIT = 500;
   localparam int EVENT_WAIT_LIMIT = 40;     // eclk cycles between deliveries
   localparam real CROSSING_NS = 12.0;
@@ -1293,6 +1296,7 @@ module pba_tb;
     int widest;
     longint previous;
     int first;
+    bit stream_done;
     start_run();
     tick(60);
 
@@ -1365,6 +1369,55 @@ module pba_tb;
     figure_count("refill_interval_max", widest);
     if (widest > REFILL_INTERVAL)
       fail($sformatf("ALLOC of four at refill level 4 answered %0d cycles apart", widest));
+    if (widest > REFILL_STEPS)
+      fail($sformatf("ALLOC of four at refill level 4 answered %0d cycles apart, above the %0d of the refill steps", widest, REFILL_STEPS));
+
+    // refill level 4, every core alone on its bank, ALLOCs of one and of three pages
+    // The grant that takes the last page of a cache is then odd in size, and the refill that it
+    // leaves room for is still sent in that cycle. Its pages are grantable five cycles after the
+    // cache registers the request (PBA implementation plan, Grant cache, refill and steals), so the
+    // ALLOC that waits for them is answered six cycles after the one that emptied the cache. This
+    // is tighter than the nine cycles that the interface allows.
+    for (int size = 1; size <= 3; size += 2) begin
+      for (int c = 0; c < CORES; c++) begin
+        first_burst[c] = responses[c].size();
+        alloc_size[c] = size;
+        token_rate[c] = size;
+        gen_mode[c] = GEN_ALLOC;
+      end
+      for (int i = 0; i < 400; i++) begin
+        tick();
+        stream_done = 1;
+        for (int c = 0; c < CORES; c++)
+          stream_done = stream_done && responses[c].size() >= first_burst[c] + 40;
+        if (stream_done)
+          break;
+      end
+      stop_generators();
+      wait_all();
+      longest = 0;
+      for (int c = 0; c < CORES; c++) begin
+        widest = 0;
+        if (responses[c].size() < first_burst[c] + 40) begin
+          fail($sformatf("core %0d: %0d ALLOCs of %0d answered at refill level 4 within 400 cycles", c, responses[c].size() - first_burst[c], size));
+          continue;
+        end
+        for (int k = first_burst[c] + 1; k < first_burst[c] + 40; k++) begin
+          if (responses[c][k].status != ST_OK)
+            fail($sformatf("core %0d: ALLOC %0d of %0d pages at refill level 4 answered status %0d", c, k - first_burst[c], size, responses[c][k].status));
+          interval = responses[c][k].answered - responses[c][k - 1].answered;
+          if (interval > widest)
+            widest = interval;
+        end
+        if (widest > longest)
+          longest = widest;
+        if (widest > REFILL_INTERVAL)
+          fail($sformatf("core %0d: ALLOC of %0d at refill level 4 answered %0d cycles apart", c, size, widest));
+        else if (widest > REFILL_STEPS)
+          fail($sformatf("core %0d: ALLOC of %0d at refill level 4 answered %0d cycles apart, above the %0d of the refill steps", c, size, widest, REFILL_STEPS));
+      end
+      figure_count($sformatf("refill_interval_max_alloc%0d", size), longest);
+    end
   endtask
 
   // RUN: STEALS FROM SEVERAL CORES AT ONCE
@@ -2471,6 +2524,7 @@ module pba_tb;
     int first;
     longint resumed;
     real others;
+    int first_response [CORES];
     start_run();
     tick(40);
     configure(REG_HOME, 1, 0);
@@ -2521,6 +2575,39 @@ module pba_tb;
     figure_count("stalled_backlog_cycles", cycle - resumed + 2);
     if (answered[0] - first < taken)
       fail($sformatf("stalled core answered %0d of its %0d requests within 120 cycles", answered[0] - first, taken));
+
+    // finished responses leave a stalled buffer oldest first
+    // Every core stops taking responses and sends RELEASEs in two groups. The earliest responses
+    // of the first group leave the buffer and the second group takes their entries again, so the
+    // entries no longer age in index order. The RELEASEs need about 60 cycles at two a cycle, so
+    // all are applied before the channels reopen. The responses outside the buffer and the one in
+    // its response register may come in the order they finished, and every later one must follow
+    // the order of the requests.
+    stop_generators();
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < 6; k++)
+        alloc(c, 4);
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      rsp_mode[c] = READY_OFF;
+      first_response[c] = responses[c].size();
+      for (int k = 0; k < 14; k++)
+        release_page(c, take_page(c, -1));
+    end
+    tick(STALL_SETTLE);
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < STALL_LEAST - 14; k++)
+        release_page(c, take_page(c, -1));
+    tick(STALL_SETTLE);
+    for (int c = 0; c < CORES; c++)
+      rsp_mode[c] = READY_ON;
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      for (int k = first_response[c] + STALL_UNORDERED + 1; k < responses[c].size(); k++)
+        if (responses[c][k].accepted < responses[c][k - 1].accepted)
+          fail($sformatf("core %0d: RELEASE of page %0d accepted in cycle %0d answered after RELEASE of page %0d accepted in cycle %0d, both finished during a stall",
+                         c, responses[c][k].target, responses[c][k].accepted, responses[c][k - 1].target, responses[c][k - 1].accepted));
   endtask
 
   // RUN SELECTION
