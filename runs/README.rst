@@ -71,3 +71,12 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
      - 0
      - 0
      - 58.46%
+   * - `signoff-02 <signoff-02.rst>`_
+     - 549111e, clean checkout, ``make signoff``
+     - whole sign-off run
+     - +65.1 (sign-off, SS), +53.3 in the flow
+     - 0
+     - +12.2 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off), LVS pass
+     - 14,030 um2, 56.4%
