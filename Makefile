@@ -16,6 +16,7 @@ endif
 include flow/settings.mk
 include $(wildcard tools/*.mk)
 include flow/tech/rc.mk
+include scripts/checks.mk
 
 .PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean \
     cts route eco finish gds check-clock signoff
@@ -133,7 +134,7 @@ check-clock: $(CLOCK_CHECK_DEF)
 # SIGN-OFF
 # Everything is built again from a clean tree. The sign-off command and the
 # block's own checks all run, and the target fails if any of them fails.
-OWN_CHECKS = check-floorplan check-clock check-scan check-xprop
+OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins check-vt rc-check
 SIGNOFF_FLAGS ?= --record -j 12
 
 signoff:
