@@ -113,7 +113,7 @@ $(REPORTS_DIR)/6_final.png: flow/picture.tcl $(RESULTS_DIR)/6_final.odb
 
 # The small picture of the README, from the routed block.
 doc/layout.png: flow/picture.tcl $(RESULTS_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen STAGE=6_final PICTURE_RESOLUTION=0.25 PICTURE=$@ \
+	QT_QPA_PLATFORM=offscreen STAGE=6_final PICTURE_RESOLUTION=0.4 PICTURE=$@ \
 	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
 
 # CHECKS
