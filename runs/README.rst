@@ -5,6 +5,10 @@ One line a run that decided something. Slacks are at SS with 5% OCV for setup
 and at FF for hold, in ps, from the flow's own reports unless the record says
 sign-off. Area is the standard-cell area, with the utilization of the core.
 
+``signoff.csv`` is written by the sign-off command's ``--record`` option,
+which ``make signoff`` passes. It holds the figures of the latest recorded
+run, signoff-03.
+
 .. list-table::
    :header-rows: 1
 
@@ -80,3 +84,12 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
      - 0
      - 0 (router and sign-off), LVS pass
      - 14,030 um2, 56.4%
+   * - `signoff-03 <signoff-03.rst>`_
+     - 0647878, clean checkout, ``make signoff``, SIGNOFF PASS
+     - whole sign-off run and every own check
+     - +174.9 (sign-off, SS), +137.9 in the flow
+     - 0
+     - +11.8 (sign-off, FF)
+     - 0
+     - 0 (router and sign-off), LVS pass
+     - 13,940 um2, 56.1%

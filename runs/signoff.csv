@@ -1,0 +1,54 @@
+name,figure,value
+pba,bench_command_words_per_cycle,1
+pba,bench_cycles,1244
+pba,bench_drain_cycles,79
+pba,bench_empty_latency_max,3
+pba,bench_exhaust_cycles,2320
+pba,bench_grants_per_cycle,8.82
+pba,bench_hit_latency_beside_quota_packet,4
+pba,bench_hit_latency_max,3
+pba,bench_home_bank_old_pages,0
+pba,bench_hot_bank_merges_per_cycle,0.28
+pba,bench_init_cycles,265
+pba,bench_merges_bank0,351
+pba,bench_merges_bank1,349
+pba,bench_merges_bank2,350
+pba,bench_merges_bank3,349
+pba,bench_merges_least_core_share,0.99
+pba,bench_merges_per_cycle,2
+pba,bench_merges_per_cycle_beside_stall,1.92
+pba,bench_one_bank_merges_per_cycle,0.5
+pba,bench_other_banks_merges_per_cycle,1.5
+pba,bench_overflow_events_delivered,5
+pba,bench_pages_freed_while_popped,2608
+pba,bench_pages_granted_before_release_answered,24
+pba,bench_quota_counter_core4,65535
+pba,bench_refill_interval_max,6
+pba,bench_refill_interval_max_alloc1,6
+pba,bench_refill_interval_max_alloc3,6
+pba,bench_rounds_gap_cycles,1
+pba,bench_single_page_grants_per_cycle,8
+pba,bench_stalled_backlog_cycles,52
+pba,bench_stalled_core_accepted,25
+pba,bench_steal_bank_core0,1
+pba,bench_steal_bank_core1,2
+pba,bench_steal_bank_core2,3
+pba,bench_steal_bank_core3,4
+pba,bench_steal_grants_per_cycle,10.06
+pba,bench_steal_largest_bank_share,0.25
+pba,bench_steal_rank_cases_judged,49
+pba,bench_threshold_to_pr_req_cycles,5
+pba,bench_window_cycles,700
+pba,cell_area_um2,13940.3
+pba,core_area_um2,40228
+pba,die_area_um2,41117
+pba,excepted_endpoints,112
+pba,exceptions,18
+pba,hold_slack_ns,0.011783
+pba,max_delays_ns,6.0757
+pba,period_ns,1.176
+pba,power_mw,88.5516
+pba,setup_slack_ns,0.174937
+pba,synth_cells,70155
+pba,timed_endpoints,80646
+pba,wire_length_um,574283

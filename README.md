@@ -6,93 +6,115 @@ cycle, and takes them back by reference counting, two deltas a cycle. It is one
 flat block on ASAP7 at 850 MHz, with twelve 256x64 SRAMs (eight free-list
 stacks and four reference-count banks) and about 70,000 standard cells.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
-The picture is the placed block of run place-03 (commit 618f365), drawn by
+The picture is the routed block of run signoff-03 (commit 0647878), drawn by
 `make doc/layout.png` (`flow/picture.tcl`): free-list banks in the outer
 macro columns, reference banks in the centre, the core strips along the west
 and east edges, and the command, event and clock entry along the south edge.
 
-**The block is not signed off.** The one whole sign-off run (signoff-01) read
-the database of the first route, made before the grant cache depth moved to
-16, and did not pass. The RTL and the outline are frozen (commit 618f365).
-The open items are in `signoff/pending` and below.
+**The block signs off.** Run signoff-03, a `make signoff` from a clean
+checkout of commit 0647878, ended with `SIGNOFF PASS` from the sign-off
+command and with every own check of the project passing. No item is pending
+(`signoff/pending` is empty).
+
+The RTL and the outline are frozen (commit 618f365). Since then no RTL file
+has changed. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-Placement and bench figures are for the frozen RTL. Figures of the clock tree
-and routing come from the first routed run, on the RTL before the grant cache
-depth moved from 32 to 16, and are marked so.
+All figures come from run signoff-03, a `make signoff` from a clean checkout
+of commit 0647878, unless the row names another run. Setup is at SS with 5%
+OCV, hold at FF. "Flow" marks the flow's own timing, "sign-off" the sign-off
+command's.
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| gclk setup, after placement | 94 ps margin at SS with OCV | +180.9 ps, TNS 0 | place-03, 618f365 |
-| gclk setup, after the clock tree | 47 ps margin | +60.0 ps between registers | route-01, before the depth change |
-| gclk setup, after routing | 0 ps | +25.1 ps between registers, -9.9 ps on the reset input bound | route-01, before the depth change |
-| hold at FF | 0 ps | +8.0 ps after routing | route-01, before the depth change |
-| gclk insertion delay | at most 350 ps | 287.7 ps at SS | route-01, before the depth change |
-| gclk skew | at most 80 ps | 72.0 ps at SS | route-01, before the depth change |
-| Port registers from the mean | within 30 ps (plan) | -12.4 ps at SS, +10.3 ps at FF | route-01, before the depth change |
-| Router violations, overflow | none | 0 and 0 | route-01, before the depth change |
-| Grant rate | 8.0 a cycle | 8.82 (bench workload) | bench, 618f365 |
-| Merge rate | 2.0 a cycle | 2.00 (bench workload) | bench, 618f365 |
-| Refill latency | 7 cycles | ALLOC(4) stream answered every 6 cycles at refill level 4 | bench latency run, 618f365 |
-| ALLOC hit latency | t+3 (interface) | 3 cycles | bench latency run, 618f365 |
-| Utilization | 52% | 51.98% at the floorplan, 54% after placement and repair | place-03, 618f365 |
-| Outline | about 3:2 height to width | core 163.728 x 245.700 um (1.50) | place-03, 618f365 |
-| SLVT share | at most 28% of cells | 1.5% after placement | place-02, 1da30fc |
-| Cells | about 50,000 planned, corrected to about 70,000 | 70,118 after synthesis at depth 16 | synthesis, 618f365 |
-| Coverage, mutants | 90% lines and branches, 26 of 30 and 14 of 20 | pass | sign-off `--only`, 618f365 |
-| DRC, LVS, routing | clean | sign-off pass on all three | signoff-01, route-01 database |
-| Grid, electrical, crossings, equivalence | pass | sign-off pass | signoff-01, route-01 database |
-| Sign-off setup slack | 0 ps at SS | -18.7 ps on the reset input bound alone, hold met | signoff-01, route-01 database |
-| Static IR drop | 2% per rail | not judged yet (power and ir had not ended when signoff-01 was recorded) | |
+| Target | Specification | Measured |
+|---|---|---|
+| gclk setup after placement | 94 ps margin | +159.2 ps (flow) |
+| gclk setup after the clock tree | 47 ps margin | +130.0 ps (flow) |
+| gclk setup after routing | 0 ps | +137.9 ps (flow), +174.9 ps (sign-off, func) |
+| hold | 0 ps at FF | +8.1 ps (flow), +11.8 ps (sign-off) |
+| Shift mode, 100 MHz | met | +220.3 ps setup at SS, +11.8 ps hold at FF (sign-off) |
+| gclk insertion delay | at most 350 ps to every flop and SRAM clock pin | 276.4 ps at SS, 175.5 ps at FF |
+| gclk skew | at most 80 ps, SRAMs included | 65.2 ps at SS, 43.7 ps at FF |
+| SRAM clock lead | 20 to 40 ps before their flops (plan) | 20.0 to 38.6 ps at SS |
+| Port registers from the mean arrival | within 30 ps (plan) | -14.4 ps at SS, +11.4 ps at FF |
+| Core ports, command stream, event port | 500/530, 410, 1,000 ps outside | met, sign-off port budgets and slack |
+| Global route overflow, router violations | none | 0 and 0 |
+| DRC, LVS | clean | pass (sign-off; see the run record for what the deck does not judge) |
+| Static IR drop | 2% per rail, 3 mW per SRAM | 1.03% on VDD, 1.36% on VSS |
+| Utilization | 52% | 51.98% at the floorplan, 56.1% routed |
+| Outline | about 3:2 height to width | core 163.728 x 245.700 um (1.501), die 165.888 x 247.860 um |
+| Edges and layers | cores west and east, command and events south, signals M1 to M7 | met (floorplan check) |
+| SLVT share | at most 28% of cells | 1.82% of 85,758 cells |
+| Cells | about 50,000 planned, corrected to about 70,000 | 70,106 logic cells after synthesis, 85,758 routed |
+| RC correlation after global routing | 90% of the 1,000 worst endpoints within 25 ps, wire C within 5% | 91.7%, -0.4% |
+| Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,286 flops shift 22,885 bits clean |
+| Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 |
+| Grant rate | 8.0 a cycle | 8.82 (bench workload) |
+| Merge rate | 2.0 a cycle | 2.00 (bench workload) |
+| Refill latency | 7 cycles | ALLOC streams answered at most 6 cycles apart at refill level 4 |
+| Coverage, mutants | 90% of lines and branches, the command's bars | 99.79% of lines, 99.75% of branches; 30 of 30 and 20 of 20 mutants caught |
+
+Power on the bench workload is 88.6 mW at TT, most of it in the SRAMs.
 
 ## Status
 
 Closed:
-- specification (`doc/plan.rst`, `doc/interface.rst`) and the review table
-  (`doc/design_review.rst`), with the cases of both reviews;
-- the full RTL with its reference model and the twelve-run self-checking
-  bench, passing in Verilator and in the four-state simulator, with coverage
-  and mutants at the sign-off bars;
-- the flow through placement on a designed floorplan, within the placement
-  margin, with equivalence of the placed netlist, the early sign-off run and
-  the floorplan check in CI;
-- RTL freeze and the frozen outline.
+- the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
+  (`doc/design_review.rst`) and the correlation note (`doc/correlation.rst`);
+- the full RTL, frozen, with its reference model and the twelve-run
+  self-checking bench, in Verilator and in the four-state simulator;
+- the flow from synthesis to GDS: floorplan, power grid, scan, placement,
+  clock tree, routing, ECO, fill and GDS, each a script and a checkpoint;
+- the per-layer RC fit from this block's extraction;
+- the project's own checks, each seen to fail on a bad input: floorplan,
+  clock tree, scan shift, four-state reset, stage margins, SLVT share and RC
+  correlation;
+- `make signoff` from a clean checkout, recorded as run signoff-03.
 
-Open, each in `signoff/pending`:
-- no `make signoff` from a clean checkout yet, and no run of the frozen RTL
-  past placement;
-- the clock tree stage fails its hold repair on the frozen outline, and four
-  SRAMs lead their flops by less than 20 ps or more than 40 ps;
-- the reset input bound is missed by 18.7 ps in sign-off (signoff-01);
-- the gate-level runs of signoff-01 compared an older netlist with the
-  current bench;
-- the scan shift simulation and the four-state netlist simulation are not
-  written;
-- the RC correlation on the flow's own routed block is not measured.
+Open: nothing in the first full pass. The sign-off command's notes on what
+it does not judge (a sampled DRC deck, no LVS deck for the kit, typical-only
+SRAM timing) are listed in `runs/signoff-03.rst`.
+
+Weaknesses that no target catches:
+- Hold repair after the clock tree adds about 10,000 cells, most of them on
+  the scan paths from one flop to the next. Stitching the chains by clock
+  leaf after the tree would save most of them.
+- One SRAM lead (free-list bank 2) lands at 20.0 ps, on the window's edge.
+- The flow's routed slack reads 12 to 16 ps below the sign-off timer's on
+  the same database; the cause is not yet known (`doc/correlation.rst`).
+- The scan and four-state checks run without delays, and rely on the
+  simulator's ordering of clock events (`tools/README.rst`).
 
 ## Building
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Verilator, KLayout, Python 3, GNU make, the
-installed `signoff` command (the project's sign-off), and the team's
+(`$FLOW_HOME`), OpenROAD, Verilator, KLayout, Python 3 with numpy, GNU make,
+the installed `signoff` command (the project's sign-off), and the team's
 synthesis, layout, simulation and equivalence tools listed in
 [tools/README.rst](tools/README.rst).
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: specification lock, design, bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off run and the floorplan check |
+| `bash .ci/run` | the test command: specification lock, design, bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off run, the floorplan check, and the scan and four-state checks of the placed netlist |
 | `make bench` | every bench run in Verilator |
 | `make bench-four-state` | every bench run in the four-state simulator |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan, placement |
-| `make check-floorplan` | the floorplan and scan targets on the placed design |
 | `make gds` | clock tree, routing, ECO stage, fill and the GDS |
+| `make check-floorplan` | utilization, outline, macros, keep-outs, port edges, layers and scan chains |
 | `make check-clock` | insertion delay, skew, SRAM lead and port-register spread |
-| `make signoff` | everything again from a clean tree, then the sign-off command and the project's own checks |
+| `make check-scan` | traces the 16 scan chains in the final netlist and shifts a pseudo-random sequence through all of them in the simulator |
+| `make check-xprop` | a four-state run of the final netlist from unknown registers through reset and init, in which every control output must stay known |
+| `make check-gate-faults` | both checks again on faulted copies of the final netlist, each of which must fail |
+| `make check-margins` | the setup margin of the placement, clock-tree and routed checkpoints |
+| `make check-vt` | the SLVT share of the final cells |
+| `make rc-fit`, `make rc-check` | the per-layer RC fit and the correlation of estimate and extraction |
+| `make signoff` | everything again from a clean tree, then the sign-off command (recorded in `runs/signoff.csv`) and the project's own checks |
 | `make equiv-place` | equivalence of the placed netlist with the RTL |
 
-`build/` holds every result and is never committed. Runs are recorded in
-`runs/`.
+The design is one flat level, so the sign-off command's setup and hold
+analysis is its flat timing. `build/` holds every result and is never
+committed. Runs are recorded in `runs/`.
