@@ -48,7 +48,7 @@ command's.
 | Outline | about 3:2 height to width | core 163.728 x 245.700 um (1.501), die 165.888 x 247.860 um |
 | Edges and layers | cores west and east, command and events south, signals M1 to M7 | met (floorplan check) |
 | SLVT share | at most 28% of cells | 1.82% of 85,758 cells |
-| Cells | about 50,000 planned, corrected to about 70,000 | 70,106 logic cells after synthesis, 85,758 routed |
+| Cells | about 50,000 planned, corrected to about 70,000 | 70,167 after synthesis (70,155 by the sign-off count), 85,758 routed |
 | RC correlation after global routing | 90% of the 1,000 worst endpoints within 25 ps, wire C within 5% | 91.7%, -0.4% |
 | Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,286 flops shift 22,885 bits clean |
 | Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 |
