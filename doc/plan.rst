@@ -176,9 +176,9 @@ Sizes
   so an ALLOC of four behind a burst still finds its pages.
 
 Outline
-  The outline was frozen with the RTL. The synthesized scan netlist at depth
-  16 holds 12,483 um2 of cells, counting each flop at its scan twin's area,
-  and the macros 8,427 um2. At 52% that is a core of 40,213 um2, and at a
+  The RTL is frozen at commit 618f365, and the outline with it. The
+  synthesized scan netlist at depth 16 holds 12,483 um2 of cells, counting
+  each flop at its scan twin's area, and the macros 8,427 um2. At 52% that is a core of 40,213 um2, and at a
   height of 1.5 times the width the core is 3,032 sites by 910 rows, 163.728
   by 245.700 um. The die adds a margin of 1.08 um (four rows) on each side, so
   it is 165.888 by 247.860 um. The clock tree, repair and hold buffers come on
