@@ -5,8 +5,8 @@ signoff-03: make signoff of the frozen RTL, SIGNOFF PASS
 build folder and the specification's locked limits beside the clone. It
 synthesized the frozen RTL, took it through every layout stage to the GDS, ran
 the whole sign-off command with ``--record`` (``-j 12``) and then the
-project's own checks. The layout took about four minutes, the sign-off command
-52 minutes and the own checks about 20 minutes.
+project's own checks. Synthesis and the layout took about five minutes, the
+sign-off command 52 minutes and the own checks about 20 minutes.
 
 Against signoff-02 this run has three changes: the ECO trims an SRAM lead
 within 3 ps of the window's top, the bench checks refill timing for ALLOCs of
