@@ -4,8 +4,8 @@ signoff-02: first make signoff from a clean checkout
 ``make signoff`` was run on a fresh clone of commit 549111e, with an empty
 build folder. It synthesized the frozen RTL, took it through every layout
 stage to the GDS, ran the whole sign-off command with ``--record`` and then
-the floorplan and clock checks. Synthesis and the layout took about five minutes and the
-sign-off command 50 minutes (``-j 12``).
+the floorplan and clock checks. Synthesis and the layout took about five
+minutes and the sign-off command 50 minutes (``-j 12``).
 
 The clone stood where the specification's locked limits could not be found,
 so the lock check was not applicable in this run. The next run stands beside
