@@ -70,3 +70,8 @@ min = 8.0
 [[goal]]
 figure = "bench_merges_per_cycle"
 min = 2.0
+
+# FROZEN OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 41117.1                      # die 165.888 x 247.860 um, fixed at RTL freeze
