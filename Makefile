@@ -111,10 +111,11 @@ $(REPORTS_DIR)/3_place.png: flow/picture.tcl $(RESULTS_DIR)/3_place.odb
 $(REPORTS_DIR)/6_final.png: flow/picture.tcl $(RESULTS_DIR)/6_final.odb
 	QT_QPA_PLATFORM=offscreen STAGE=6_final $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/6_picture.log 2>&1
 
-# The small picture of the README, from the routed block.
+# The small picture of the README, the floorplan of the routed block. Labels
+# and highlights need the open tool's GUI, which draws offscreen here.
 doc/layout.png: flow/picture.tcl $(RESULTS_DIR)/6_final.odb
-	QT_QPA_PLATFORM=offscreen STAGE=6_final PICTURE_RESOLUTION=0.4 PICTURE=$@ \
-	    $(OPENROAD) flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen STAGE=6_final PICTURE_RESOLUTION=0.25 PICTURE=$@ \
+	    $(OPENROAD) -gui flow/picture.tcl > $(LOG_DIR)/readme_picture.log 2>&1
 
 # CHECKS
 check-floorplan: $(RESULTS_DIR)/3_place.odb

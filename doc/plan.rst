@@ -226,6 +226,70 @@ latency and the core-port paths are not retimed.
 - LVT is named first in synthesis, so flops and clock buffers are LVT, and the
   SLVT share stays under its cap of 28% of cells.
 
+Clock gating
+~~~~~~~~~~~~
+
+The RTL gates a register group where one enable loads a whole word without a
+reset, such as a grant-cache slot, a delta-buffer entry, a landing slot or a
+queue position. ``make clock-gating`` traces the clock pin of every flop in
+the final netlist through buffers and inverters to a gate or a clock port, and
+fails on a netlist that it cannot read or a clock that passes any other cell.
+On the final netlist of run signoff-03 (commit 0647878) half of the flops are
+gated.
+
+======== ======= ====== ====== =====
+Clock    Flops   Gated  Share  Gates
+======== ======= ====== ====== =====
+``gclk`` 19,281  9,728  50.5%  476
+``eclk`` 26      0      0%     0
+======== ======= ====== ====== =====
+
+The twelve SRAM clock pins are not gated, since the macros have their own
+chip enable. By unit the share runs from 90% in the merge unit and 85% in the
+grant caches to 10% in the core ports, and the crossbar, the completion and
+freed-page networks, the command interface and the low-water detector have no
+gate.
+
+Of the 9,579 ungated flops, 2,495 load in every cycle (pin registers, pipeline
+stages and synchronizers). The other 7,084 hold their value through a
+feedback path from their own output to D, so they have an enable of some kind:
+
+- 2,900 have a synchronous reset. No gate in the RTL carries the reset in its
+  enable, so a reset register stays on the free clock, where a closed gate
+  cannot hold off its reset. These are counters, pointers, valid flags, the
+  per-entry state flags of the delta buffers (1,152) and the quota registers
+  of the core ports (392).
+- 4,184 have no reset. Each group is listed below with its reason, and the
+  check fails on a group without one.
+
+================================================= ====== ==================================================
+Group                                             Flops  Reason
+================================================= ====== ==================================================
+delta buffer ``row_first``                        960    one flop on each enable (a push to either entry of
+                                                         the pair)
+core port ``head_data``                           512    load enable one gate from the ``rsp_ready`` pin
+core port ``second_data``                         512    loads whenever ``second_valid`` is low, which is
+                                                         every cycle but a stall
+command interface ``head_data``, ``second_data``  128    as in the core port, with ``cmd_out_ready``
+core port ``done_word0`` to ``done_word3``        576    not gated in the RTL, 18 flops on one enable
+core port ``skid_word0``, ``skid_word1``          560    not gated in the RTL, 35 flops on one enable
+delta buffer ``entry_predecessor``                512    not gated in the RTL, 4 flops on the push enable
+                                                         that already gates the entry's data
+core port ``delta_push`` page, tag and value      232    not gated in the RTL, 29 flops on ``dispatch_delta``
+command interface ``skid_word0``, ``skid_word1``  128    not gated in the RTL, 64 flops on one enable
+core port ``alloc_front``                         32     not gated in the RTL, 4 flops on two load conditions
+event queue ``event_data``                        16     not gated in the RTL, 16 flops on ``pop``
+event port ``data_q`` (``eclk``)                  16     not gated in the RTL, 16 flops on ``offer``
+================================================= ====== ==================================================
+
+The groups marked "not gated in the RTL" hold 2,072 flops (10.7% of all) that
+share one enable a word and could take a gate. They stay as they are, since
+the RTL is frozen. The reasons are kept with the check in
+``scripts/clock_gating_reasons.txt``. The check was seen to fail on a netlist
+with a flop clocked through an AND gate, on unreadable netlist text, on a
+reason list without the ``done_word`` groups and on a reason that matches no
+group.
+
 Power grid
 ----------
 

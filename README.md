@@ -6,12 +6,16 @@ cycle, and takes them back by reference counting, two deltas a cycle. It is one
 flat block on ASAP7 at 850 MHz, with twelve 256x64 SRAMs (eight free-list
 stacks and four reference-count banks) and about 70,000 standard cells.
 
-![Routed layout](doc/layout.png)
+![Floorplan of the routed block](doc/layout.png)
 
 The picture is the routed block of run signoff-03 (commit 0647878), drawn by
-`make doc/layout.png` (`flow/picture.tcl`): free-list banks in the outer
-macro columns, reference banks in the centre, the core strips along the west
-and east edges, and the command, event and clock entry along the south edge.
+`make doc/layout.png` (`flow/picture.tcl`) without signal wires and fill.
+Free-list banks FL0 to FL7 stand in the outer macro columns with their pins
+toward the cores, and reference banks RC0 to RC3 in the centre. The logic
+cells (grey) fill the core strips along the west and east edges and the south
+band. Port groups are labelled at their edges. The `gclk` tree is drawn in
+yellow to the leaf buffers and in green from there, and `eclk` in magenta.
+The branches behind the 476 clock gates are left out.
 
 **The block signs off.** Run signoff-03, a `make signoff` from a clean
 checkout of commit 0647878, ended with `SIGNOFF PASS` from the sign-off
@@ -50,6 +54,7 @@ command's.
 | SLVT share | at most 28% of cells | 1.82% of 85,758 cells |
 | Cells | about 50,000 planned, corrected to about 70,000 | 70,167 after synthesis (70,155 by the sign-off count), 85,758 routed |
 | RC correlation after global routing | 90% of the 1,000 worst endpoints within 25 ps, wire C within 5% | 91.7%, -0.4% |
+| Clock gating | throughout | 50.4% of 19,307 flops behind 476 gates (`make clock-gating`, `doc/plan.rst`) |
 | Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,286 flops shift 22,885 bits clean |
 | Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 |
 | Grant rate | 8.0 a cycle | 8.82 (bench workload) |
@@ -76,7 +81,13 @@ Closed:
 
 Open: nothing in the first full pass. The sign-off command's notes on what
 it does not judge (a sampled DRC deck, no LVS deck for the kit, typical-only
-SRAM timing) are listed in `runs/signoff-03.rst`.
+SRAM timing) are listed in `runs/signoff-03.rst`. Its comparison of the RTL
+with the final netlist rests on 20,000 random cycles for 12 of 59,440 compare
+points (`u_low_water.sum[10]` to `sum[12]` and 9 more). The equivalence
+checker proves the final netlist of run signoff-03 equal to the RTL at all 619
+outputs and 900 SRAM pins after reset (`make equiv-final`, 49 s), but with
+registers not paired one to one, so it does not prove those 12 points as
+points.
 
 Weaknesses that no target catches:
 - Hold repair after the clock tree adds about 10,000 cells, most of them on
@@ -87,6 +98,10 @@ Weaknesses that no target catches:
   the same database; the cause is not yet known (`doc/correlation.rst`).
 - The scan and four-state checks run without delays, and rely on the
   simulator's ordering of clock events (`tools/README.rst`).
+- Half of the flops are clock gated. Another 2,072 flops (10.7%) load whole
+  words on one enable but were not gated in the RTL, among them the core
+  ports' skid, delta-response and delta-push registers (`doc/plan.rst`,
+  Clock gating).
 
 ## Building
 
@@ -113,7 +128,8 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make check-vt` | the SLVT share of the final cells |
 | `make rc-fit`, `make rc-check` | the per-layer RC fit and the correlation of estimate and extraction |
 | `make signoff` | everything again from a clean tree, then the sign-off command (recorded in `runs/signoff.csv`) and the project's own checks |
-| `make equiv-place` | equivalence of the placed netlist with the RTL |
+| `make clock-gating` | the share of flops behind a clock gate in the final netlist, and a written reason for every ungated group that holds its value |
+| `make equiv-place`, `make equiv-final` | equivalence of the placed or the final netlist with the RTL |
 
 The design is one flat level, so the sign-off command's setup and hold
 analysis is its flat timing. `build/` holds every result and is never
