@@ -135,7 +135,7 @@ check-clock: $(CLOCK_CHECK_DEF)
 # SIGN-OFF
 # Everything is built again from a clean tree. The sign-off command and the
 # block's own checks all run, and the target fails if any of them fails.
-OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins check-vt rc-check
+OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins check-vt rc-check clock-gating equiv-final
 SIGNOFF_FLAGS ?= --record -j 12
 
 signoff:
