@@ -1,0 +1,430 @@
+PBA integration
+===============
+
+The allocator ``pba`` is one flat hard block on ASAP7 that serves the tiler's
+eight binning cores. It holds twelve ``fakeram_256x64`` SRAMs and about 86,000
+placed cells, runs on ``gclk`` at 850 MHz with a small event port on ``eclk``
+at 400 MHz, and is full scan. What it does at its ports is specified in the PBA
+interface note, and how it is built in the PBA implementation plan. This note
+gives what the tiler's top needs to place, supply, clock, reset and test it.
+
+The figures are those of run signoff-03 (commit 0647878) unless a figure names
+another run. ``scripts/integration_figures.py --build build`` prints every one
+of them from a build folder, in the order of this note, and fails on a missing file, a line it
+cannot read, a failed sign-off item or a DEF other than the one that sign-off
+judged.
+
+Outline
+-------
+
+The die is 165.888 by 247.860 um. The core lies four rows (1.08 um) inside it
+on every side and is 163.728 by 245.700 um. The routed block holds
+85,758 placed cells at 56.1% utilization (run signoff-03). The origin is the
+die's south-west corner. The block must be placed unrotated (``R0``), because
+the specification fixes the cores' edges and the supply pins are vertical M9
+straps.
+
+Signals use M1 to M7 and the supply mesh uses M8 and M9 over the whole block.
+No layer up to M9 is free over it, and the top should route around the block
+and reach it only at its pins.
+
+North edge and the L2
+~~~~~~~~~~~~~~~~~~~~~
+
+The north edge abuts the L2 and carries no pin. The layout places no blockage
+along it. In run signoff-03 the block's own routing comes within 0.936 um of
+the edge (wire and via centres on M3), and its M8 and M9 straps stop 1.071 um
+inside it. The top row of SRAMs (free-list banks 0 and 4 and reference bank 0)
+stands against the core's north edge. The L2 can therefore abut the die edge
+directly, as long as its own shapes stay outside the block's outline. We have
+not run DRC on the abutted pair.
+
+Pins
+----
+
+Every signal pin is a 24 by 84 nm shape that reaches 84 nm in from the die
+edge (run signoff-03).
+
+====== ============================= ====== ===== ========================= ================
+Edge   Ports                         Layer  Pins  Span, um                  Pitch, um
+====== ============================= ====== ===== ========================= ================
+west   cores 0 to 3                  M4     536   y 1.308 to 246.540        0.432 to 0.480
+east   cores 4 to 7                  M4     536   y 1.308 to 246.540        0.432 to 0.480
+south  command, event, clocks,       M5     187   x 1.548 to 164.412        0.768 to 0.960
+       resets, scan
+north  none                                 0
+====== ============================= ====== ===== ========================= ================
+
+Each core has a quarter of its edge, core 0 and core 4 at the north end. Inside
+its quarter the pins run from south to north in this order: ``req_valid``,
+``req_ready``, ``req_data[0]`` to ``req_data[63]``, ``rsp_valid``,
+``rsp_ready``, ``rsp_data[0]`` to ``rsp_data[63]``, ``pr_req``, ``pr_ack``.
+
+==== ====== ========================
+Core Edge   Span, um
+==== ====== ========================
+0    west   y 185.580 to 246.540
+1    west   y 124.140 to 185.148
+2    west   y 62.748 to 123.708
+3    west   y 1.308 to 62.268
+4    east   y 185.580 to 246.540
+5    east   y 124.140 to 185.148
+6    east   y 62.748 to 123.708
+7    east   y 1.308 to 62.268
+==== ====== ========================
+
+The south edge runs from west to east as below. ``gclk`` stands alone at the
+middle, 2.496 um from its west neighbour and 2.400 um from its east one.
+
+================================================================ ==== ===================== ==========
+Ports                                                            Pins Span, um              Pitch, um
+================================================================ ==== ===================== ==========
+``scan_in[i]``, ``scan_out[i]`` in pairs, chains 0 to 7          16   x 1.548 to 15.804     0.912 to 0.960
+``cmd_in_valid``, ``cmd_in_ready``, ``cmd_in_data[0:63]``        66   x 16.764 to 78.588    0.912 to 0.960
+``scan_en``, ``grst_n``                                          2    x 79.500 to 80.460    0.960
+``gclk``                                                         1    x 82.956
+``eclk``, ``erst_n``, ``scan_in[15]``, ``scan_out[15]``          4    x 85.356 to 87.708    0.768 to 0.816
+``evt_valid``, ``evt_ready``, ``evt_data[0:15]``                 18   x 88.476 to 101.772   0.768 to 0.816
+``cmd_out_valid``, ``cmd_out_ready``, ``cmd_out_data[0:63]``     66   x 102.540 to 153.468  0.768 to 0.816
+``scan_in[i]``, ``scan_out[i]`` in pairs, chains 8 to 14         14   x 154.236 to 164.412  0.768 to 0.816
+================================================================ ==== ===================== ==========
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are the block's supply pins. Each is eight vertical M9
+straps, 1.6 um wide at a 21.6 um pitch, from y 1.071 to 246.789 um (run
+signoff-03).
+
+===== ===================================================================
+Net   Strap centres, x in um
+===== ===================================================================
+VDD   6.48, 28.08, 49.68, 71.28, 92.88, 114.48, 136.08, 157.68
+VSS   9.68, 31.28, 52.88, 74.48, 96.08, 117.68, 139.28, 160.88
+===== ===================================================================
+
+Below them an M8 mesh of the same width and pitch runs east to west (12
+``VDD`` straps from y 6.48 to 244.08 um and 11 ``VSS`` straps from y 9.68 to
+225.68 um), and under that the M7, M6 and M5 straps and the M2 and M1 rails
+that ``flow/pdn.tcl`` builds. The SRAMs' M4 supply bars are reached by M5
+straps over each macro.
+
+The top must join every M9 strap along its length, for instance with straps on
+the layer above M9 (``Pad``) crossing the block and V9 vias onto each strap.
+Sign-off fed each net at all eight of its straps over their whole length, so
+the block's drop below holds only for a top that ties in as densely. A feed
+from the south ends of the straps alone would raise the drop well above it, and
+we have not analysed any such feed.
+
+Clocks
+------
+
+``gclk`` enters at the middle of the south edge and clocks the twelve SRAMs and
+every flop except the 26 on the ``eclk`` side of the event port. The binning
+cores are built to the same latency as the block and the core-port paths are
+not retimed. The top must therefore balance its tree to the block's mean
+arrival below and add no register on those paths. Arrivals are measured from
+the ``gclk`` pin on the final layout with extracted wires.
+
+================================================ ========= ========= ============
+gclk, run signoff-03                             SS        FF        Source
+================================================ ========= ========= ============
+mean arrival at the registers                    248.1 ps  153.1 ps  sign-off
+latest sink (insertion)                          276.4 ps  175.5 ps  check-clock
+skew over every sink, SRAM clock pins included   65.2 ps   43.7 ps   check-clock
+skew over the registers alone                    45.9 ps             sign-off
+SRAM clock lead over their flops                 20.0 to   9.9 to    check-clock
+                                                 38.6 ps   19.7 ps
+worst port register from the mean (964 of them)  -14.4 ps  +11.4 ps  check-clock
+================================================ ========= ========= ============
+
+The mean arrival at TT is 186.7 ps. The specification asks for at most 350 ps
+of insertion and 80 ps of skew to every flop and SRAM clock pin. Sign-off holds
+the port registers within 58.8 ps (5% of the period) of the mean at every
+corner and found them within 14.4 ps at SS, 11.9 ps at TT and 11.4 ps at FF.
+The clock slew at the registers is at most 41.3 ps at TT (limit 60 ps). The
+check-clock figures take each arrival midway between its early and late
+derated times. All figures in this section are from run signoff-03.
+
+``eclk`` clocks those 26 flops. Its mean
+arrival is 51.6 ps at SS, 37.6 ps at TT and 30.1 ps at FF, and its 18 port
+registers lie within 0.3 ps of it (run signoff-03).
+
+Asynchronous crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+``gclk`` and ``eclk`` are asynchronous, and the only paths between them lie
+inside the block: the event request and acknowledge through two-flop
+synchronizers, and the event word, held still while the request is high.
+Sign-off found 20 crossings in run signoff-03, the reset inputs included, and
+each matches one of the crossing entries of ``signoff/pba.toml``. The
+constraints bound each crossing to one ``gclk`` period with
+``-ignore_clock_latency`` and cut hold between the clocks.
+
+- Every ``evt_*`` pin is timed on ``eclk`` alone, so the command processor must
+  take the event port on ``eclk``. The top must not synchronize ``evt_*`` again
+  or move it into another domain.
+- The block needs no phase relation between the clocks. A top that derives
+  both from one source must still keep the crossing paths out of synchronous
+  timing, with the same bounds, when it times the block flat.
+- The constraints define each clock at its pin, free-running at its full rate.
+  The top should deliver them that way, because the resets act only on clock
+  edges and the block gates its own registers with ICG cells.
+- Timing was signed off with 35 ps of setup and 8 ps of hold uncertainty on
+  each clock. Jitter at the pins beyond that is not covered, and any offset
+  between the binning cores' registers and the block's mean arrival comes out
+  of the port budgets.
+
+Port budgets
+------------
+
+Each port budget is the time outside the block, counted from the clock edge as
+it arrives on average at the block's registers (the mean arrival above). The
+budgets are the specification's and stand in ``constraints/pba_func.sdc``.
+In both modes the constraints drive every input with a ``BUFx4_ASAP7_75t_R``
+and load every output with 5 fF. At the RC fit of run route-02 that load is
+the wire alone of 36.5 um of M4 or 33.4 um of M5, so an output that runs
+further needs a buffer near its pin.
+
+============== ================================================ ===== ======== ========= =====================================
+Interface      Ports                                            Clock Input    Output    At the boundary
+============== ================================================ ===== ======== ========= =====================================
+core N         ``coreN_req_*``, ``coreN_rsp_*``, ``coreN_pr_*`` gclk  500 ps   530 ps    registered, but ``coreN_rsp_ready``
+command        ``cmd_in_*``, ``cmd_out_*``                      gclk  410 ps   410 ps    registered, but ``cmd_out_ready``
+event          ``evt_*``                                        eclk  1,000 ps 1,000 ps  registered, but ``evt_ready``
+scan           ``scan_in``, ``scan_out``, ``scan_en``           gclk, 2,000 ps 2,000 ps  registered
+                                                                eclk
+resets         ``grst_n``, ``erst_n``                           own   2,000 ps           two-flop synchronizer
+============== ================================================ ===== ======== ========= =====================================
+
+In the final netlist of run signoff-03 every data and valid input reaches its
+flop through buffers only. Every functional output leaves a flop through one
+inverter, since the scan flops have only a QN output, and ``scan_out`` comes
+straight from the last flop of its chain. The ready inputs are the planned
+exception: ``coreN_rsp_ready`` drives the load enable of its two-entry output
+buffer through up to four gates, ``cmd_out_ready`` through three and
+``evt_ready`` through two. Of the 512 ``coreN_req_data`` bits, 240 reach no
+register (bits 15:13, 31:29 and 63:40 of each core), as the interface note's
+Requests section says they are ignored.
+
+Sign-off's worst port figures in run signoff-03 are 374.9 ps of output setup at
+SS (``core3_rsp_data[31]``), 47.6 ps of output hold at FF
+(``core5_rsp_data[45]``), and 11.8 ps of hold at FF from ``core3_req_data[9]``
+to its input register. That last one is also the worst hold of the whole
+block. Hold at the inputs was signed off with no outside delay at all (``-min
+0``) from the mean arrival. The binning core's clock-to-output and its wire add
+to the 11.8 ps, and any lead of the core's clock over the block's mean arrival
+takes from it.
+
+In functional mode ``scan_en`` is held at 0 by case analysis and the scan ports
+keep only their hold checks. In shift mode every port has 2.0 ns outside, in
+and out, at 100 MHz. The reset inputs are asynchronous and keep no hold check,
+and at most 300 ps of wire may lie between each reset pin and its
+synchronizer's first stage (a ``set_max_delay`` of 2,300 ps plus the mean
+arrival).
+
+Resets
+------
+
+``grst_n`` and ``erst_n`` are active low and asynchronous at the pins. Each is
+sampled by two flops in its own domain and then acts synchronously, because the
+scan flops have no asynchronous reset. Both clocks must therefore run while
+their reset is low. The interface note's Resets section gives the full
+behaviour, which is summarized here.
+
+=============================== ==================================== ======================================
+                                ``grst_n``                           ``erst_n``
+=============================== ==================================== ======================================
+least low time                  4 ``gclk`` cycles                    4 ``eclk`` cycles
+resets                          everything on ``gclk``, every page   the ``eclk`` side of the event port
+                                free, configuration to reset values
+while low                       ``rsp_valid``, ``cmd_out_valid``,    ``evt_valid`` low
+                                ``pr_req``, every ready low
+after it rises                  init writes every SRAM, then every   the event on offer is offered again
+                                ``req_ready`` and ``cmd_in_ready``
+                                rise together, at most 266 cycles
+                                later, and PR_DONE is queued
+first access                    in the first cycle a ready is high   when ``evt_valid`` rises again, and
+                                                                     ``evt_ready`` may be high throughout
+=============================== ==================================== ======================================
+
+- There is no required order between the two resets, and each may be applied
+  alone. A ``gclk`` reset voids every reference, so the binning cores must be
+  reset with ``grst_n``.
+- In run signoff-03 the bench's ``greset`` run measured 265 cycles from
+  ``grst_n`` rising to the readies. It checks that every core's first request
+  and a configuration packet are accepted in the first cycle their port is
+  ready. The ``ereset`` run resets ``eclk`` alone in mid-traffic, once right
+  behind a delivery with ``evt_ready`` held high and once while an event is on
+  offer, and checks that the event on offer is delivered once.
+- An ``eclk`` reset can deliver an event a second time when it came right after
+  the transfer, before the acknowledge reached ``gclk``. The command processor
+  must accept a repeated event.
+- A four-state simulation of the final netlist in run signoff-03 covers
+  power-up. Every register starts unknown, both clocks run, and ``grst_n`` is
+  held low for 8 ``gclk`` cycles and ``erst_n`` for 5 ``eclk`` cycles from time
+  zero.
+  None of the 28 control outputs was unknown at any sample up to ``gclk`` edge
+  400, and the readies rose at ``gclk`` edge 264 after ``grst_n`` rose.
+- Data outputs are not reset. At the end of that run 10 of the 64 bits of each
+  ``coreN_rsp_data`` and 7 of the 16 ``scan_out`` bits were still unknown,
+  behind a low valid. A top simulation that propagates unknowns must qualify
+  ``rsp_data`` with ``rsp_valid``.
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains, stitched by location in the
+layout. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
+are clocked by ``gclk`` and chain 15 by ``eclk``, and no chain mixes the
+clocks. The scan flops have only a QN output, so a chain passes a bit through
+true or inverted by the parity of its inversions, as the table gives.
+
+===== ======= ====== =========
+Chain Clock   Flops  Output
+===== ======= ====== =========
+0     gclk    1,285  inverted
+1     gclk    1,285  inverted
+2     gclk    1,286  true
+3     gclk    1,285  inverted
+4     gclk    1,286  true
+5     gclk    1,285  inverted
+6     gclk    1,285  inverted
+7     gclk    1,286  true
+8     gclk    1,285  inverted
+9     gclk    1,286  true
+10    gclk    1,285  inverted
+11    gclk    1,285  inverted
+12    gclk    1,286  true
+13    gclk    1,285  inverted
+14    gclk    1,286  true
+15    eclk    26     true
+===== ======= ====== =========
+
+The chains hold all 19,307 flops (run signoff-03, the stitcher's list and the
+trace of the final netlist agree). ``scan_en`` high selects the scan input of
+every flop and opens every clock gate. All 476 ICG cells take their test enable
+from ``scan_en`` through four buffers, so every gated flop shifts. In shift
+mode both clocks run at 100 MHz. Sign-off's worst shift slack is +220.3 ps of
+setup at SS, on the ``grst_n`` bound rather than a chain, and +11.8 ps of hold
+at FF. The gate-level shift run of signoff-03 shifted a pseudo-random sequence
+through all 16 chains and compared 22,885 bits with no mismatch.
+
+Note that ``scan_en`` is timed only in shift mode, at 100 MHz. No capture mode
+is constrained, so ``scan_en`` must settle within a shift-speed cycle on both
+edges of a capture, and at-speed capture is not timed.
+
+Power
+-----
+
+Power is sign-off's, on the bench's workload run at TT (0.7 V), over a window of
+1,463.5 ns (129.6 nJ), from the final netlist with its extracted wires (run
+signoff-03).
+
+=================================== =========
+Part                                Power
+=================================== =========
+total                               88.6 mW
+SRAMs                               65.1 mW
+SRAMs, by their Liberty             29.1 mW
+SRAMs, 3 mW each added              36.0 mW
+clock network                       7.6 mW
+sequential cells                    12.3 mW
+combinational cells                 3.5 mW
+=================================== =========
+
+The specification assumes 3 mW per SRAM at full activity. The sign-off
+configuration adds that to each of the twelve SRAMs on top of the macro's own
+Liberty power at the workload's activity (about 2.4 mW each), so the SRAM
+figure and the drop below are higher than the specification's assumption
+alone. The cells' internal, switching and leakage power (43.8, 7.1 and 1.6 mW)
+cover everything but the added 36.0 mW.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification holds each rail within 2% of the supply, and in a hierarchy
+that limit is shared between the levels, since their drops add. The block's own
+drop is sign-off's, at the power above with each net fed on all its M9 straps
+(run signoff-03).
+
+===== ====== ======== ============================================ ================
+Rail  Drop   At 0.7 V Worst place                                  Left for the top
+===== ====== ======== ============================================ ================
+VDD   1.03%  7.21 mV  reference bank 2's SRAM                      0.97%, 6.8 mV
+VSS   1.36%  9.54 mV  clock buffer of reference bank 0's SRAM, at  0.64%, 4.5 mV
+                      the north edge
+===== ====== ======== ============================================ ================
+
+The top's grid, from its own sources down to the block's M9 straps, must stay
+within the last column at the same power. Note that the ``VSS`` M8 straps stop
+at y 225.68 um while the ``VDD`` ones reach 244.08 um, and the worst ``VSS``
+drop lies in that top band. A ``VSS`` feed near the north ends of the straps
+would likely help most there, but we have not analysed it.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/`` from the final layout.
+
+============== ============================================ ========== ============================================
+View           Contents                                     Corner     Caveats
+============== ============================================ ========== ============================================
+GDS            the routed block, cells as instances of the             the SRAM cell is an empty box, since the
+               kit's cell layouts, pins labelled                       kit ships no layout for ``fakeram_256x64``
+LEF abstract   outline, pins and obstructions
+Liberty        port timing of the ``func`` mode, one file   SS, FF, TT each corner written in a session of its
+               a corner                                                own, from constraints without
+                                                                       ``set_driving_cell``, with typical-only
+                                                                       SRAM arcs
+netlist        the final netlist without fill and tap                  scan chains stitched
+               cells, and one with supply pins
+SPEF           extracted wires of the final layout          max RC,    the kit has one set of extraction rules,
+                                                            min RC     and sign-off's SS and FF extractions hold
+                                                                       the same 89.43 pF of wire
+SDC            ``func`` and ``shift`` constraints in plain             the mean arrivals are this layout's
+               numbers
+============== ============================================ ========== ============================================
+
+Writing each Liberty corner in its own session keeps the fast view's
+clock-to-output its own. Leaving out ``set_driving_cell`` keeps the clock
+port's driver out of every arc, where it would make hold at the top look
+better than flat timing.
+
+The following figures and checks rest on the SRAM's typical-only view, with the
+constraints' 10% derate at every corner, and are estimates:
+
+- every path into and out of the SRAMs at SS and FF, including the worst setup
+  path of run signoff-03 (+174.9 ps at SS, into free-list bank 6's address)
+- the setup and hold checks at the SRAM pins
+- the SRAMs' 29.1 mW, the total power and the static drop
+
+Sign-off's DRC and LVS in run signoff-03 are weaker than a foundry sign-off,
+because ASAP7 has no sign-off decks:
+
+- DRC ran the flow's KLayout deck on 85 of the die's 425 windows of 10 um. It
+  judged no marker, and counted 53,827 markers of 13 rules that stock ASAP7
+  blocks break too, which it does not judge. The other 340 windows were not
+  checked.
+- LVS traced the GDS's metal and vias to every pin (0 of 88,282 nets open, 0
+  shorts, 0 of 1,261 ports without a label) and held each cell's layout to its
+  library's. No device was extracted, so there is no device-level LVS. The SRAM
+  is a black box to both decks.
+- The kit has no antenna rules, so antennas were not checked.
+
+Not covered
+-----------
+
+- No flat timing of the block inside the tiler has been run. The Liberty views
+  hide the paths inside the block, and hold at the core inputs depends on the
+  top's clock arrival at the binning cores.
+- The drop through the top's grid, and the block's drop with the top's real
+  feed points, have not been analysed.
+- DRC across the abutment with the L2 has not been run.
+- The least reset length of four cycles is the interface note's and has not
+  been simulated. The bench holds ``grst_n`` for 8 ``gclk`` cycles and the
+  four-state run ``erst_n`` for 5 ``eclk`` cycles.
+- Reset with a stopped clock is not supported and has not been simulated.
+- At-speed capture is not constrained.
+- The views in ``build/handoff/`` have not been compared with the layout that
+  sign-off judged.
