@@ -232,9 +232,9 @@ proc iterm_pin {iterm} {
 }
 
 # The arrival that a new load at x, y would see on a tree net, at the slow
-# corner: the arrival at the net's load nearest that point, and 0.1 ps for
-# each um beyond it, about what a clock wire on the lower layers adds there.
-# A net with no load within reach gives nothing.
+# corner, with the distance to the net's load nearest that point: the arrival
+# at that load, and 0.1 ps for each um beyond it, about what a clock wire on
+# the lower layers adds there. A net with no load within reach gives nothing.
 proc tap_arrival {net x y reach} {
     set nearest {}
     foreach iterm [$net getITerms] {
@@ -245,12 +245,106 @@ proc tap_arrival {net x y reach} {
     }
     if {$nearest eq "" || [lindex $nearest 0] > $reach} { return "" }
     lassign $nearest distance iterm
-    expr {[clock_arrival [iterm_pin $iterm] slow] + 0.1 * $distance}
+    list [expr {[clock_arrival [iterm_pin $iterm] slow] + 0.1 * $distance}] $distance
 }
 
 proc mean_arrival {pins corner} {
     set times [lmap pin $pins { clock_arrival [get_pins $pin] $corner }]
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+proc sram_lead {sram flops corner} {
+    expr {[mean_arrival $flops $corner] - [clock_arrival [get_pins [$sram getName]/clk] $corner]}
+}
+
+# The SRAM's own clock buffer, and the delay cell that drives it or NULL.
+proc sram_clock_cells {sram} {
+    set buffer [[ord::get_db_block] findInst "[$sram getName]_clock_buffer"]
+    if {$buffer eq "NULL"} { stop "[$sram getName] has no clock buffer of its own" }
+    set net [[$buffer findITerm A] getNet]
+    set trim NULL
+    if {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+        if {[[[$driver getInst] getMaster] getName] in $::env(SRAM_CLOCK_TRIM_CELLS)} { set trim [$driver getInst] }
+    }
+    list $buffer $trim
+}
+
+# The delay cell stands at the buffer's input. New names keep to plain
+# characters, since escaped brackets in them do not survive a SPEF file.
+proc insert_sram_trim {sram refresh} {
+    lassign [sram_clock_cells $sram] buffer
+    lassign [lrange [[$buffer findITerm A] getAvgXY] 1 2] x y
+    set name [regsub -all {[^A-Za-z0-9]+} [$sram getName] _]_clock_trim
+    insert_buffer -buffer_cell [lindex $::env(SRAM_CLOCK_TRIM_CELLS) 0] \
+        -load_pins [list [iterm_pin [$buffer findITerm A]]] -buffer_name $name -net_name $name \
+        -location [list [microns $x] [microns $y]]
+    uplevel #0 $refresh
+}
+
+proc remove_sram_trim {sram refresh} {
+    lassign [sram_clock_cells $sram] buffer trim
+    if {$trim eq "NULL"} return
+    set tap [[$trim findITerm A] getNet]
+    set inner [[$trim findITerm Y] getNet]
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $trim
+    odb::dbNet_destroy $inner
+    [$buffer findITerm A] connect $tap
+    uplevel #0 $refresh
+}
+
+# SRAM CLOCK TRIM
+# A lead is trimmed by the size of the SRAM's own clock buffer, by 0 to 16 ps,
+# and by the delay cell ahead of it, if it has one, by 19 to 45 ps at the slow
+# corner. The pin takes 25 fF, so a delay cell drives the buffer and never the
+# pin. Each size and each delay cell is timed in place against the present
+# pairing, sizes whose slew at the SRAM passes the tree's limit are dropped,
+# and the two steps are added for each pairing.
+proc sram_trim_menu {sram} {
+    global env
+    set db [ord::get_db]
+    set pin [get_pins [$sram getName]/clk]
+    lassign [sram_clock_cells $sram] buffer trim
+    set base [clock_arrival $pin slow]
+    set sizes {}
+    set present [[$buffer getMaster] getName]
+    foreach cell $env(SRAM_CLOCK_BUFFER_CELLS) {
+        $buffer swapMaster [$db findMaster $cell]
+        if {[get_property $pin slew_max] > $env(CTS_MAX_SLEW)} continue
+        dict set sizes $cell [expr {[clock_arrival $pin slow] - $base}]
+    }
+    $buffer swapMaster [$db findMaster $present]
+    set trims [dict create none 0.0]
+    if {$trim ne "NULL"} {
+        set trims {}
+        set present [[$trim getMaster] getName]
+        foreach cell $env(SRAM_CLOCK_TRIM_CELLS) {
+            $trim swapMaster [$db findMaster $cell]
+            dict set trims $cell [expr {[clock_arrival $pin slow] - $base}]
+        }
+        $trim swapMaster [$db findMaster $present]
+    }
+    if {![dict size $sizes]} { stop "no clock buffer of [$sram getName] keeps its slew within $env(CTS_MAX_SLEW) ps" }
+    set menu {}
+    dict for {trim_cell trim_delay} $trims {
+        dict for {buffer_cell buffer_delay} $sizes {
+            lappend menu [list [expr {$trim_delay + $buffer_delay}] $trim_cell $buffer_cell]
+        }
+    }
+    return $menu
+}
+
+# The pairing whose added delay lies nearest the excess is put in.
+proc apply_sram_trim {sram menu excess} {
+    set best {}
+    foreach item $menu {
+        if {$best eq "" || abs([lindex $item 0] - $excess) < abs([lindex $best 0] - $excess)} { set best $item }
+    }
+    lassign $best delay trim_cell buffer_cell
+    lassign [sram_clock_cells $sram] buffer trim
+    $buffer swapMaster [[ord::get_db] findMaster $buffer_cell]
+    if {$trim ne "NULL"} { $trim swapMaster [[ord::get_db] findMaster $trim_cell] }
+    return $best
 }
 
 # HOLD REPAIR

@@ -41,21 +41,17 @@ estimate_parasitics -placement
 # SRAM CLOCK BUFFERS
 # Each SRAM gets a buffer of its own beside its clock pin, whose input hangs on
 # the ungated, upright tree net that gives the SRAM its lead over the flops
-# that launch into it. The nets are tried in the order of their predicted
-# lead, and a trial is taken once it lies near the aim.
-set lead_target $env(SRAM_CLOCK_AIM)
+# that launch into it. All the buffers are placed before any tap is chosen.
 set buffer_master [$db findMaster [lindex $env(CTS_BUF_LIST) 0]]
 lassign $env(MACRO_PLACE_HALO) halo_x halo_y
 
 set tree [tree_nets $env(CLOCK_PORT)]
 puts "cts: [llength $tree] ungated upright nets on the $env(CLOCK_PORT) tree"
 
-set channel [open $env(REPORTS_DIR)/4_cts_sram_clock.rpt w]
-puts $channel [format "%-50s %5s %-26s %6s %8s %8s" SRAM flops "tree net" trials "lead ss" "lead ff"]
+set taps {}
 foreach sram $srams {
     set flops [launching_flops $sram]
     if {![llength $flops]} { stop "no flop launches into [$sram getName]" }
-    foreach corner {slow fast} { dict set mean $corner [mean_arrival $flops $corner] }
 
     # The buffer stands outside the halo, on the side of the clock pin.
     set pin [$sram findITerm clk]
@@ -70,53 +66,135 @@ foreach sram $srams {
     $sram_net setSigType CLOCK
     [$buffer findITerm Y] connect $sram_net
     $pin connect $sram_net
-    set input [$buffer findITerm A]
 
     set near {}
     foreach net $tree {
-        set arrival [tap_arrival $net $x $pin_y $env(SRAM_CLOCK_REACH)]
-        if {$arrival ne ""} { lappend near [list $net $arrival] }
+        set tap [tap_arrival $net $x $pin_y $env(SRAM_CLOCK_REACH)]
+        if {$tap ne ""} { lappend near [list $net {*}$tap] }
     }
     if {![llength $near]} { stop "no tree net within $env(SRAM_CLOCK_REACH) um of [$sram getName]" }
+    dict set taps $sram [list $flops $near]
+}
 
-    # The buffer's own delay is a guess until the first trial measures it.
-    set own_delay 15.0
+# A tap can give any lead from the aim to the aim plus the trim span, which
+# the SRAM's own clock cells then take back to the aim. Before its trial a tap
+# is scored by how far its predicted lead lies from that band, and after it by
+# how far the trimmed lead lies from the aim, each plus a risk for the length
+# of its wire. In signoff-03 the estimate of a tap wire of 70 to 120 um missed
+# the routed one by up to 10 ps, where the leads of taps within 30 um moved by
+# 1 ps at most. Nets are tried in the order of their predicted score, and a
+# trial is kept once its score lies within the tolerance.
+set refresh {estimate_parasitics -placement}
+set default_buffer [lindex $env(CTS_BUF_LIST) 0]
+
+proc untrim_sram {sram} {
+    global refresh default_buffer
+    remove_sram_trim $sram $refresh
+    lassign [sram_clock_cells $sram] buffer
+    $buffer swapMaster [[ord::get_db] findMaster $default_buffer]
+    uplevel #0 $refresh
+}
+
+# A delay cell goes in when the lead lies beyond what the buffer's sizes can
+# take back. The timed steps of each SRAM are kept, since they hardly depend
+# on the tap.
+proc trim_sram {sram flops} {
+    global env refresh menus
+    if {![dict exists $menus $sram none]} { dict set menus $sram none [sram_trim_menu $sram] }
+    set kind none
+    set excess [expr {[sram_lead $sram $flops slow] - $env(SRAM_CLOCK_AIM)}]
+    set largest [tcl::mathfunc::max {*}[lmap item [dict get $menus $sram none] { lindex $item 0 }]]
+    if {$excess > $largest + $env(SRAM_CLOCK_TOLERANCE)} {
+        set kind trim
+        insert_sram_trim $sram $refresh
+        if {![dict exists $menus $sram trim]} { dict set menus $sram trim [sram_trim_menu $sram] }
+        set excess [expr {[sram_lead $sram $flops slow] - $env(SRAM_CLOCK_AIM)}]
+    }
+    set pairing [apply_sram_trim $sram [dict get $menus $sram $kind] $excess]
+    uplevel #0 $refresh
+    lrange $pairing 1 2
+}
+
+proc choose_tap {sram flops near} {
+    global env own_delay
+    set aim $env(SRAM_CLOCK_AIM)
+    untrim_sram $sram
+    lassign [sram_clock_cells $sram] buffer
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    estimate_parasitics -placement
+
+    set centre [mean_arrival $flops slow]
+    set ranked {}
+    foreach candidate $near {
+        lassign $candidate net arrival distance
+        set lead [expr {$centre - $arrival - $own_delay}]
+        set miss [expr {max($aim - $lead, $lead - $aim - $env(SRAM_CLOCK_TRIM_SPAN), 0)}]
+        lappend ranked [list [expr {$miss + $env(SRAM_CLOCK_WIRE_RISK) * $distance}] $net $distance $lead]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+
     set best {}
-    set tried {}
-    for {set trial 0} {$trial < $env(SRAM_CLOCK_TRIALS)} {incr trial} {
-        set ranked {}
-        foreach candidate $near {
-            lassign $candidate net arrival
-            if {$net in $tried} continue
-            set lead [expr {[dict get $mean slow] - $arrival - $own_delay}]
-            lappend ranked [list [expr {abs($lead - $lead_target)}] $net]
-        }
-        if {![llength $ranked]} break
-        set net [lindex [lsort -real -index 0 $ranked] 0 1]
-        lappend tried $net
+    set trials 0
+    foreach item [lrange $ranked 0 [expr {$env(SRAM_CLOCK_TRIALS) - 1}]] {
+        lassign $item score net distance predicted
         $input connect $net
         estimate_parasitics -placement
-        set sram_pin [get_pins [$sram getName]/clk]
-        set lead {}
-        foreach corner {slow fast} {
-            dict set lead $corner [expr {[dict get $mean $corner] - [clock_arrival $sram_pin $corner]}]
-        }
-        if {$trial == 0} {
-            set own_delay [expr {[dict get $mean slow] - [dict get $lead slow] - [clock_arrival [iterm_pin $input] slow]}]
-        }
-        set error [expr {abs([dict get $lead slow] - $lead_target)}]
-        if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $lead] }
-        if {$error <= $env(SRAM_CLOCK_TOLERANCE)} break
+        incr trials
+        set untrimmed [sram_lead $sram $flops slow]
+        set own_delay [expr {[clock_arrival [get_pins [$sram getName]/clk] slow] - [clock_arrival [iterm_pin $input] slow]}]
+        set cells [trim_sram $sram $flops]
+        set lead [dict create slow [sram_lead $sram $flops slow] fast [sram_lead $sram $flops fast]]
+        set score [expr {abs([dict get $lead slow] - $aim) + $env(SRAM_CLOCK_WIRE_RISK) * $distance}]
+        puts [format "cts: %s on %s, %.1f um, predicted %.1f ps, untrimmed %.1f ps, with %s lead %.1f ps" \
+            [$sram getName] [$net getName] $distance $predicted $untrimmed [join $cells " and "] [dict get $lead slow]]
+        if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $distance $lead $cells] }
+        if {$score <= $env(SRAM_CLOCK_TOLERANCE)} break
+        untrim_sram $sram
         $input disconnect
     }
-    lassign $best error net lead
-    if {[$input getNet] ne $net} {
-        if {[$input getNet] ne "NULL"} { $input disconnect }
+    lassign $best score net distance lead cells
+    if {[$input getNet] eq "NULL"} {
         $input connect $net
         estimate_parasitics -placement
+        set cells [trim_sram $sram $flops]
+        set lead [dict create slow [sram_lead $sram $flops slow] fast [sram_lead $sram $flops fast]]
     }
-    puts $channel [format "%-50s %5d %-26s %6d %8.1f %8.1f" [$sram getName] [llength $flops] [$net getName] \
-        [llength $tried] [dict get $lead slow] [dict get $lead fast]]
+    list $net $distance $trials $lead $cells
+}
+
+# The buffer's own delay is a guess until the first trial measures it.
+set own_delay 15.0
+set menus {}
+set chosen {}
+foreach sram $srams {
+    dict set chosen $sram [choose_tap $sram {*}[dict get $taps $sram]]
+}
+
+# A tap loads its net, which other SRAMs and their flops can share, so every
+# lead is measured again once all the SRAMs hang on the tree, and one that has
+# left the tolerance is trimmed again.
+for {set pass 1} {$pass <= $env(SRAM_CLOCK_PASSES)} {incr pass} {
+    set moved 0
+    foreach sram $srams {
+        set flops [lindex [dict get $taps $sram] 0]
+        if {abs([sram_lead $sram $flops slow] - $env(SRAM_CLOCK_AIM)) <= $env(SRAM_CLOCK_TOLERANCE)} continue
+        untrim_sram $sram
+        dict set chosen $sram [lreplace [dict get $chosen $sram] 4 4 [trim_sram $sram $flops]]
+        incr moved
+    }
+    puts "cts: pass $pass, $moved SRAMs trimmed again"
+    if {!$moved} break
+}
+
+set channel [open $env(REPORTS_DIR)/4_cts_sram_clock.rpt w]
+puts $channel [format "%-50s %5s %-22s %5s %6s %-20s %-20s %8s %8s" SRAM flops "tree net" um trials \
+    "delay cell" buffer "lead ss" "lead ff"]
+foreach sram $srams {
+    set flops [lindex [dict get $taps $sram] 0]
+    lassign [dict get $chosen $sram] net distance trials lead cells
+    puts $channel [format "%-50s %5d %-22s %5.1f %6d %-20s %-20s %8.1f %8.1f" [$sram getName] [llength $flops] \
+        [$net getName] $distance $trials {*}$cells [sram_lead $sram $flops slow] [sram_lead $sram $flops fast]]
 }
 close $channel
 puts [read [set channel [open $env(REPORTS_DIR)/4_cts_sram_clock.rpt]]]
@@ -169,4 +247,14 @@ check_constraints
 connect_supplies
 report_clock_latency
 report_stage 4_cts
+
+# SRAM LEADS AFTER REPAIR
+set channel [open $env(REPORTS_DIR)/4_cts_sram_clock.rpt a]
+puts $channel "\nAfter repair and legalization"
+foreach sram $srams {
+    set flops [lindex [dict get $taps $sram] 0]
+    puts $channel [format "%-50s %8.1f %8.1f" [$sram getName] [sram_lead $sram $flops slow] [sram_lead $sram $flops fast]]
+}
+close $channel
+
 save_checkpoint 4_cts def

@@ -13,11 +13,11 @@ set block [ord::get_db_block]
 # VIOLATIONS ON EXTRACTED WIRES
 # The round repairs what the routed block still misses: setup between
 # registers at the slow corner, hold at the fast corner, the slew, capacitance
-# and fanout limits, and SRAMs whose lead over their flops left the window at
-# the slow corner. It times the open extractor's view of the routed block,
-# which sign-off shares, since the layout tool's own extraction places the
-# clock arrivals a few ps apart from it. With nothing left, the routed
-# database passes through unchanged.
+# and fanout limits, and SRAMs whose lead over their flops lies outside the
+# window less its margin and guard at the slow corner. It times the open
+# extractor's view of the routed block, which sign-off shares, since the
+# layout tool's own extraction places the clock arrivals a few ps apart from
+# it. With nothing left, the routed database passes through unchanged.
 foreach corner $env(CORNERS) { read_spef -corner $corner $env(RESULTS_DIR)/5_route.rcx.spef }
 tee -file $env(REPORTS_DIR)/5_eco_limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set limits [regexp -all -line {VIOLATED} [read [set channel [open $env(REPORTS_DIR)/5_eco_limits.rpt]]]]
@@ -26,29 +26,22 @@ set setup [register_slack slow]
 set hold [corner_slack fast min]
 
 lassign $env(SRAM_CLOCK_LEAD) lead_min lead_max
+set lead_low [expr {$lead_min + $env(SRAM_CLOCK_MARGIN) + $env(SRAM_CLOCK_ECO_GUARD)}]
+set lead_high [expr {$lead_max - $env(SRAM_CLOCK_MARGIN) - $env(SRAM_CLOCK_ECO_GUARD)}]
 set lead_target [expr {($lead_min + $lead_max) / 2.0}]
 set sram_master [[ord::get_db] findMaster $env(SRAM_MASTER)]
-set early {}
-set late {}
+set off {}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $sram_master} continue
-    set centre [mean_arrival [launching_flops $inst] slow]
-    set lead [expr {$centre - [clock_arrival [get_pins [$inst getName]/clk] slow]}]
-    if {$lead > $lead_max - $env(SRAM_CLOCK_ECO_GUARD)} { lappend early [list $inst $centre $lead] }
-    if {$lead < $lead_min} { lappend late [list $inst $centre $lead] }
+    set flops [launching_flops $inst]
+    set lead [sram_lead $inst $flops slow]
+    puts [format "eco: %s leads by %.1f ps at slow, %.1f ps at fast" [$inst getName] $lead [sram_lead $inst $flops fast]]
+    if {$lead < $lead_low || $lead > $lead_high} { lappend off [list $inst $flops $lead] }
 }
-puts [format "eco: setup between registers %.1f ps, hold %.1f ps, %d limit violations, %d SRAMs too early, %d too late" \
-    $setup $hold $limits [llength $early] [llength $late]]
+puts [format "eco: setup between registers %.1f ps, hold %.1f ps, %d limit violations, %d SRAM leads outside %.0f to %.0f ps" \
+    $setup $hold $limits [llength $off] $lead_low $lead_high]
 
-# An SRAM that leads by too little is only reported. A new tap can only be
-# foretold, and on this block the foretold taps came out 8 to 20 ps later
-# than the timer said, which made those leads worse.
-foreach item $late {
-    lassign $item sram centre lead
-    puts [format "eco: %s leads by %.1f ps, under the window, and stays" [$sram getName] $lead]
-}
-
-if {$setup >= $env(ROUTE_SETUP_SLACK_MARGIN) && $hold >= 0 && $limits == 0 && ![llength $early]} {
+if {$setup >= $env(ROUTE_SETUP_SLACK_MARGIN) && $hold >= 0 && $limits == 0 && ![llength $off]} {
     puts "eco: nothing to repair"
     foreach kind {odb def spef} {
         file copy -force $env(RESULTS_DIR)/5_route.$kind $env(RESULTS_DIR)/5_eco.$kind
@@ -70,35 +63,25 @@ proc cell_state {} {
 set before [cell_state]
 global_route -start_incremental
 
-# An SRAM that leads by too much gets a delay cell in front of its own clock
-# buffer, which slows its branch alone. Each cell of the list is tried in
-# place, and the one whose own delay, as timed there, brings the lead nearest
-# the middle stays. The SRAM's pin takes 25 fF, so the cell drives the buffer
-# and never the pin.
-foreach item $early {
-    lassign $item sram centre lead
-    set name [$sram getName]
-    set buffer [$block findInst "${name}_clock_buffer"]
-    if {$buffer eq "NULL"} { stop "$name has no clock buffer of its own" }
-    set buffer_pin [iterm_pin [$buffer findITerm A]]
-    lassign [lrange [[$buffer findITerm A] getAvgXY] 1 2] x y
-    # New names keep to plain characters, since escaped brackets in them do
-    # not survive a SPEF file.
-    set plain [regsub -all {[^A-Za-z0-9]+} $name _]
-    set trim [insert_buffer -buffer_cell [lindex $env(SRAM_CLOCK_TRIM_CELLS) 0] -load_pins [list $buffer_pin] \
-        -buffer_name ${plain}_clock_trim -net_name ${plain}_clock_trim -location [list [microns $x] [microns $y]]]
-    set best {}
-    foreach cell $env(SRAM_CLOCK_TRIM_CELLS) {
-        $trim swapMaster [[ord::get_db] findMaster $cell]
-        set delay [expr {[clock_arrival $buffer_pin slow] - [clock_arrival [iterm_pin [$trim findITerm A]] slow]}]
-        set predicted [expr {$lead - $delay}]
-        if {$best eq "" || abs($predicted - $lead_target) < abs([lindex $best 1] - $lead_target)} {
-            set best [list $cell $predicted]
-        }
+# An SRAM whose lead lies outside the window less its margin and guard has
+# its clock buffer and delay cell swapped for the pairing that brings the lead
+# nearest the middle of the window. A swap keeps every net, so the extracted
+# wires still hold for the timing of each pairing. A lead beyond what the
+# sizes alone can take back gets a delay cell first, whose short new net is
+# timed without wires.
+foreach item $off {
+    lassign $item sram flops lead
+    set menu [sram_trim_menu $sram]
+    set excess [expr {$lead - $lead_target}]
+    set largest [tcl::mathfunc::max {*}[lmap entry $menu { lindex $entry 0 }]]
+    if {[lindex [sram_clock_cells $sram] 1] eq "NULL" && $excess > $largest} {
+        insert_sram_trim $sram {}
+        set menu [sram_trim_menu $sram]
+        set excess [expr {[sram_lead $sram $flops slow] - $lead_target}]
     }
-    lassign $best cell predicted
-    $trim swapMaster [[ord::get_db] findMaster $cell]
-    puts [format "eco: %s gets %s, lead %.1f ps, predicted %.1f ps" $name $cell $lead $predicted]
+    lassign [apply_sram_trim $sram $menu $excess] delay trim_cell buffer_cell
+    puts [format "eco: %s gets %s and %s, lead %.1f ps, predicted %.1f ps" [$sram getName] $trim_cell $buffer_cell \
+        $lead [sram_lead $sram $flops slow]]
 }
 
 if {$limits} { repair_design }
@@ -108,7 +91,7 @@ if {$setup < $env(ROUTE_SETUP_SLACK_MARGIN)} {
 # A changed SRAM clock moves hold into that SRAM, which is repaired again. On
 # the sign-off extraction a small margin serves, where the full one would pad
 # thousands of scan paths that already meet hold.
-if {$hold < 0 || [llength $early]} { repair_hold $env(ECO_HOLD_SLACK_MARGIN) }
+if {$hold < 0 || [llength $off]} { repair_hold $env(ECO_HOLD_SLACK_MARGIN) }
 detailed_placement
 
 set touched {}
@@ -141,8 +124,7 @@ connect_supplies
 save_checkpoint 5_eco def
 extract_routed 5_eco
 report_stage 5_eco
-foreach item $early {
-    set sram [lindex $item 0]
-    set lead [expr {[mean_arrival [launching_flops $sram] slow] - [clock_arrival [get_pins [$sram getName]/clk] slow]}]
-    puts [format "eco: %s leads by %.1f ps on the layout tool's own extraction" [$sram getName] $lead]
+foreach item $off {
+    lassign $item sram flops
+    puts [format "eco: %s leads by %.1f ps on the layout tool's own extraction" [$sram getName] [sram_lead $sram $flops slow]]
 }

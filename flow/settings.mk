@@ -79,14 +79,26 @@ export CTS_MAX_SLEW = 60
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 20
 export SRAM_CLOCK_LEAD = 20 40
-# The tree aims above the middle of the window. Routing moved the leads by -10
-# to +15 ps from their estimates, and the ECO trims a lead that came out high
-# with a delay that it measures, where a new tap for a low one is foretold.
-export SRAM_CLOCK_AIM = 35
-export SRAM_CLOCK_TRIALS = 10
+# Every lead is held this far inside the window at the slow corner, for the
+# ECO's reroute and the final extraction.
+export SRAM_CLOCK_MARGIN = 3
+export SRAM_CLOCK_AIM = 30
+export SRAM_CLOCK_TOLERANCE = 3
+export SRAM_CLOCK_TRIALS = 12
+export SRAM_CLOCK_PASSES = 3
 export SRAM_CLOCK_REACH = 80
-export SRAM_CLOCK_TOLERANCE = 5
-export SRAM_CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R
+# Risk in ps for each um of tap wire, the most that the estimate missed by on
+# the long taps of signoff-03.
+export SRAM_CLOCK_WIRE_RISK = 0.1
+# Delay cells ahead of an SRAM's buffer, of 19 to 45 ps at the slow corner,
+# and sizes of the buffer itself. A size whose slew at the SRAM passes
+# CTS_MAX_SLEW is not taken.
+export SRAM_CLOCK_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_SL BUFx2_ASAP7_75t_R \
+    HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+    BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+# A tap whose lead lies up to this far above the aim can be trimmed back.
+export SRAM_CLOCK_TRIM_SPAN = 40
 export CLOCK_NDR = CLOCK_2S
 export CLOCK_NDR_LAYERS = M5:M7
 export CTS_SETUP_SLACK_MARGIN = 47
@@ -99,9 +111,9 @@ export DETAILED_ROUTE_END_ITERATION = 30
 
 # ECO
 export ECO_HOLD_SLACK_MARGIN = 5
-# The ECO measures the SRAM leads before its own hold repair and reroute, and
-# the final extraction put one of them 0.5 ps above the window after the ECO
-# had passed it, so a lead within this guard of the top is trimmed too.
+# The ECO measures the SRAM leads before its own hold repair and reroute, which
+# moved one of them by 3.7 ps before the final extraction in signoff-03, so it
+# trims a lead that lies within this guard of the margin too.
 export SRAM_CLOCK_ECO_GUARD = 3
 
 # FINISH

@@ -6,6 +6,8 @@ set skew_limit 80.0
 set port_window 30.0
 set sram_lead {20.0 40.0}
 set sram_lead_corner slow
+# The flow keeps each lead this far inside the window.
+set sram_lead_margin 3.0
 set corners {slow fast}
 set main_clock gclk
 set port_groups {gclk {core* cmd_*} eclk {evt_*}}
@@ -156,6 +158,7 @@ dict for {name at} [dict get $sinks $main_clock] {
     if {[is_macro $name]} { lappend srams $name }
 }
 lassign $sram_lead lead_min lead_max
+set judged {}
 foreach name [lsort $srams] {
     set instance [file dirname $name]
     set inputs [get_pins -of_objects [get_cells $instance] -filter "direction == input"]
@@ -169,11 +172,22 @@ foreach name [lsort $srams] {
     foreach corner $corners {
         set lead [expr {[mean [lmap flop $flops { dict get $sinks $main_clock $flop $corner }]] - [dict get $sinks $main_clock $name $corner]}]
         append line [format ", lead %.1f ps at %s" $lead $corner]
-        if {$corner eq $sram_lead_corner && ($lead < $lead_min || $lead > $lead_max)} {
+        if {$corner ne $sram_lead_corner} continue
+        lappend judged $lead
+        if {$lead < $lead_min || $lead > $lead_max} {
             miss [format "SRAM %s leads its flops by %.1f ps at %s, target %.0f to %.0f" $instance $lead $corner $lead_min $lead_max]
+        } elseif {$lead < $lead_min + $sram_lead_margin || $lead > $lead_max - $sram_lead_margin} {
+            miss [format "SRAM %s leads its flops by %.1f ps at %s, within the %.0f ps margin inside %.0f to %.0f" \
+                $instance $lead $corner $sram_lead_margin $lead_min $lead_max]
         }
     }
     puts $line
+}
+if {[llength $judged]} {
+    set low [tcl::mathfunc::min {*}$judged]
+    set high [tcl::mathfunc::max {*}$judged]
+    puts [format "SRAM leads %.1f to %.1f ps at %s, %.1f ps inside the window at the nearer edge" $low $high \
+        $sram_lead_corner [expr {min($low - $lead_min, $lead_max - $high)}]]
 }
 
 # PORT REGISTERS
