@@ -17,6 +17,7 @@ include flow/settings.mk
 include $(wildcard tools/*.mk)
 include flow/tech/rc.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean \
     cts route eco finish gds check-clock signoff
@@ -134,7 +135,9 @@ check-clock: $(CLOCK_CHECK_DEF)
 
 # SIGN-OFF
 # Everything is built again from a clean tree. The sign-off command and the
-# block's own checks all run, and the target fails if any of them fails.
+# block's own checks all run, and the target fails if any of them fails. The
+# hand-off views are written first, since sign-off compares the committed
+# abstract with the one just built.
 OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins check-vt rc-check clock-gating equiv-final
 SIGNOFF_FLAGS ?= --record -j 12
 
@@ -142,9 +145,10 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	status=0; \
+	$(MAKE) -j $(HANDOFF_JOBS) handoff NUM_CORES=1 || status=1; \
 	signoff run $(SIGNOFF_FLAGS) signoff/pba.toml || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 clean:
-	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(RESULTS_DIR)
+	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(RESULTS_DIR) $(HANDOFF_DIR)

@@ -51,3 +51,8 @@ reason = "event word held stable while the request is high, and loaded on the ec
 what = "unread_input"
 names = ["core*_req_data[13]", "core*_req_data[14]", "core*_req_data[15]", "core*_req_data[29]", "core*_req_data[30]", "core*_req_data[31]", "core*_req_data[40]", "core*_req_data[41]", "core*_req_data[42]", "core*_req_data[43]", "core*_req_data[44]", "core*_req_data[45]", "core*_req_data[46]", "core*_req_data[47]", "core*_req_data[48]", "core*_req_data[49]", "core*_req_data[50]", "core*_req_data[51]", "core*_req_data[52]", "core*_req_data[53]", "core*_req_data[54]", "core*_req_data[55]", "core*_req_data[56]", "core*_req_data[57]", "core*_req_data[58]", "core*_req_data[59]", "core*_req_data[60]", "core*_req_data[61]", "core*_req_data[62]", "core*_req_data[63]"]
 reason = "request bits 15:13, 31:29 and 63:40 carry no field, and the interface note says they are ignored"
+
+# HAND-OFF
+[[rebuilt]]
+committed = "views/pba.lef"
+built = "build/handoff/pba.lef"
