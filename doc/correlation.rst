@@ -160,7 +160,159 @@ Limits
 - When the route stage repairs after global routing, the checkpoint holds
   the repaired netlist, and the estimate before the repair is not judged. No
   repair ran in signoff-03 or rc-01.
-- The flow's own routed slack reads 12 to 16 ps more pessimistic than the
-  open timer with OpenRCX on the same database (+53.3 against +65.1 ps in
-  run signoff-02). The cause is not yet found. The stage margins are judged
-  on the flow's own figures, the more pessimistic of the two.
+- The flow's own routed slack reads lower than sign-off's on the same
+  database. The causes are given under "Flow timer against sign-off" below.
+
+Flow timer against sign-off
+---------------------------
+
+The flow judges its stages with the layout tool's timer. Both corners are
+loaded in one session, and after routing the parasitics come from the layout
+tool's own extractor. Sign-off times each corner in a session of its own with
+the open timer, on the open extractor's SPEF. On the routed block of run
+signoff-03 the flow read setup 37.0 ps below sign-off (+137.9 against
++174.9 ps at SS) and hold 3.7 ps below (+8.1 against +11.8 ps at FF).
+
+We split the gap on that database by timing it four more ways: the flow's
+timer on sign-off's SPEF, the open timer on the flow's own SPEF and on
+sign-off's, both with the flow's Liberty files, and the flow's timer with
+single settings changed. The open timer with sign-off's SPEF gave +174.9 ps,
+the same as sign-off, so the flow's merged Liberty files play no part.
+
+Reference arrivals
+~~~~~~~~~~~~~~~~~~
+
+The constraints ask the timer for the mean clock arrival at the registers
+while they are read. Each port delay counts from the register nearest that
+mean, and the reset bound is 2,300 ps plus the mean. The route, ECO and
+final stages read the constraints before any parasitics were loaded, so the
+mean came from clock paths with no wire delay: 166.6 ps at SS, against
+245.8 ps on the flow's routed wires and 248.1 ps in sign-off. The reset
+bound lost 79 ps and became the flow's worst path. At FF the input ports
+counted from a register behind a clock gate, 3.5 ps earlier than the one
+that the routed wires give, which made port hold read 3.5 ps worse.
+
+================================= =========== =========== ===========
+Reset bound, ``grst_n``, SS       Flow before Flow after  Sign-off
+================================= =========== =========== ===========
+reference register arrival        267.5       268.0       269.2
+data arrival at the first stage   2,299.3     2,299.8     2,300.0
+bound                             2,466.6     2,545.8     2,548.1
+library setup                     -29.4       -29.4       -27.8
+slack                             +137.9      +216.7      +220.3
+================================= =========== =========== ===========
+
+================================= =========== =========== ===========
+Hold, ``core3_req_data[9]``, FF   Flow before Flow after  Sign-off
+================================= =========== =========== ===========
+reference register arrival        136.4       139.9       141.2
+data arrival                      177.2       180.7       182.0
+capture clock                     156.1       156.1       157.3
+uncertainty and library hold      +13.0       +13.0       +12.9
+slack                             +8.1        +11.6       +11.8
+================================= =========== =========== ===========
+
+The fix is to read the constraints again each time the parasitics change:
+after each global-route estimate, after the ECO reads the open extraction,
+and after each extraction of the routed block (``read_routed``). A second
+read replaces the values of the first: reading the constraints before the
+SPEF and again after it gave the same worst slacks, reset bound and port
+reference as one read after it. After
+the fix, the flow's hold on its own extraction reads from 0.5 ps below to
+2.2 ps above sign-off's on sign-off's 1,000 worst hold endpoints (median
+0.3 ps above).
+
+Extraction and joint inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Paths between registers do not depend on the reference, and there the gap
+has two causes. The table shows sign-off's worst path, from
+``pending[0][2]`` of free-list bank 6 to ``addr_in[6]`` of its SRAM, at SS.
+The middle column is the flow's timer on sign-off's SPEF.
+
+================================= =========== =============== ===========
+Increment                         Flow        Flow timer,     Sign-off
+                                              sign-off's SPEF
+================================= =========== =============== ===========
+launch clock latency              268.2       272.8           272.8
+data path                         875.3       866.4           860.8
+of which OA332 ``_108069_``       71.0        70.7            65.6
+capture clock latency             209.5       212.4           212.5
+uncertainty                       -35.0       -35.0           -35.0
+clock reconvergence pessimism     +10.0       +10.0           +10.0
+SRAM setup, derated by 10%        -55.0       -55.0           -55.0
+slack                             +162.0      +169.2          +174.9
+================================= =========== =============== ===========
+
+- Extraction. On the same routing and rules, the layout tool's extractor
+  gives 8.9% more signal-wire capacitance and 12.5% more clock-net
+  capacitance than the open extractor, and 2% less resistance. On this
+  path the clock reaches the launching flop 4.6 ps and the SRAM 2.9 ps
+  earlier, and the data path is 8.9 ps slower, 7.1 ps of slack in all.
+  Over sign-off's 1,000 worst setup endpoints the flow's own extraction
+  reads a median 7.5 ps below sign-off's SPEF in the flow's timer. The
+  open timer reads 7.2 ps between the two SPEF files (+167.8 against
+  +174.9 ps), so the cause is the extraction and not the timer.
+- Joint inputs. The layout tool times the inputs of a gate that carry one
+  net as switching together. The open timer takes each arc alone. Gate
+  ``_108069_`` has A2 and A3 on one net, and its falling arc reads 70.7 ps
+  against 65.5 ps. With joint inputs turned off in a trial session, the
+  flow's timer on sign-off's SPEF read +174.7 against +174.9 ps, and all of
+  the 1,000 worst setup endpoints agreed within 1 ps. The flow keeps the
+  layout tool's default, which is the more pessimistic. With it, 77% of
+  those endpoints agree within 1 ps, and 6 read 23 to 25 ps low (the
+  ``held_count`` registers of core ports 3 and 7 and ``ready_q`` of core
+  port 2). Beyond them, the stack words of free-list bank 6 read up to
+  51 ps low with about 350 ps of slack.
+
+Every other setting that we compared is the same in both timers: clock
+reconvergence pessimism removal, uncertainty, the 5% derates, the SRAM's
+10% at both corners, and slew propagation. With sign-off's SPEF and joint
+inputs off, the 303 SRAM setup endpoints among the flow's 5,000 worst
+agreed with sign-off within 0.4 ps.
+
+The open extractor run on the ECO's DEF gives sign-off's SPEF on every
+net, since fill adds no wiring. The final figures could be timed on it as
+the ECO already is, which would leave the joint inputs alone, 5.8 ps on the
+worst path. That needs its own make rule and is not part of this change.
+
+Output ports
+~~~~~~~~~~~~
+
+Output port setup still reads about 32 ps low in the flow
+(``core3_rsp_data[19]``, +369.0 against +401.0 ps with sign-off's SPEF).
+The layout tool times the reference register's clock as a capture clock,
+early and with reconvergence credit. The open timer takes its late arrival
+and gives no credit. In a session with both corners, the mean-arrival
+helper also picks the register nearest the mean at both corners at once,
+where sign-off picks one for its own corner. The worst output port has
+about 345 ps of setup slack in the flow, so this does not set its worst
+slack. Hold at the event port's outputs reads up to 1.9 ps low, which we
+did not trace.
+
+Figures
+~~~~~~~
+
+Slacks in ps, func mode, setup at SS and hold at FF. "Flow before" is the
+flow's own report as run signoff-03 wrote it, and "Flow after" is the same
+stage with this change. The database of run timer-01 was built again from
+the floorplan with the change.
+
+=============== ============ =========== =========== =========== ============
+Database        Figure       Flow before Flow after  Sign-off    Flow after
+                                                                 less
+                                                                 sign-off
+=============== ============ =========== =========== =========== ============
+signoff-03      setup, SS    +137.9      +162.0      +174.9      -12.9
+signoff-03      hold, FF     +8.1        +11.6       +11.8       -0.2
+timer-01        setup, SS    not run     +168.1      +179.2      -11.1
+timer-01        hold, FF     not run     +12.0       +11.8       +0.3
+=============== ============ =========== =========== =========== ============
+
+Hold now agrees within 0.3 ps. The setup gap is 12.9 ps on the signoff-03
+database and 11.1 ps on timer-01, over the aim of 10 ps. On signoff-03 it
+is the extraction (7.1 ps) and the joint inputs (5.8 ps). On timer-01 the
+flow's timer read +173.8 ps on sign-off's SPEF, so 5.7 ps is the extraction
+and 5.4 ps lies between the timers, which we did not trace further there. The worst endpoint differs there: sign-off's is
+``u_low_water.sum[13]`` (+179.2 ps), and the flow's is ``addr_in[6]`` of
+free-list bank 6 (+168.1 ps), which sign-off reads at +179.5 ps.

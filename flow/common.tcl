@@ -173,8 +173,13 @@ proc extract_routed {name} {
     read_routed $name
 }
 
+# The SDC asks the timer for the mean clock arrival at the registers while it
+# is read. Port delays count from the register nearest that mean and the reset
+# bound adds it, so the SDC is read again each time the parasitics change.
+# Read before the routed wires, it took arrivals without wire delay.
 proc read_routed {name} {
     foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef }
+    read_constraints
 }
 
 # The arrival of a rising clock edge at a pin, midway between its early and

@@ -2,7 +2,6 @@ source [file dirname [info script]]/common.tcl
 
 load_stage 5_route
 set ::clock_tree_built 1
-read_constraints
 source $env(TECH_DIR)/cells.tcl
 source $env(TECH_DIR)/layers.tcl
 set_dont_use [concat $tech_dont_use $tech_clock_only]
@@ -19,6 +18,7 @@ set block [ord::get_db_block]
 # layout tool's own extraction places the clock arrivals a few ps apart from
 # it. With nothing left, the routed database passes through unchanged.
 foreach corner $env(CORNERS) { read_spef -corner $corner $env(RESULTS_DIR)/5_route.rcx.spef }
+read_constraints
 tee -file $env(REPORTS_DIR)/5_eco_limits.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set limits [regexp -all -line {VIOLATED} [read [set channel [open $env(REPORTS_DIR)/5_eco_limits.rpt]]]]
 close $channel

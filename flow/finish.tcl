@@ -37,6 +37,5 @@ save_checkpoint 6_final def
 write_verilog -remove_cells [list $env(TAP_CELL_NAME) {*}$env(FILL_CELLS)] $env(RESULTS_DIR)/6_final.v
 
 set ::clock_tree_built 1
-read_constraints
 extract_routed 6_final
 report_stage 6_final

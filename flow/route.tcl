@@ -12,9 +12,12 @@ set block [ord::get_db_block]
 
 # GLOBAL ROUTE
 # Signals stay on M1 to M7 and clock trunks on M5 to M7. The router stops on
-# any overflow that its congestion rounds leave.
+# any overflow that its congestion rounds leave. The constraints are read
+# again on each new estimate, because port delays and the reset bound take
+# the clock arrivals of the moment they are read.
 global_route -congestion_report_file $env(REPORTS_DIR)/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_constraints
 report_stage 5_1_global_route
 
 # REPAIR ON GLOBAL ROUTES
@@ -27,6 +30,7 @@ if {[register_slack slow] < $env(ROUTE_SETUP_SLACK_MARGIN) || [corner_slack fast
     detailed_placement
     global_route -end_incremental -congestion_report_file $env(REPORTS_DIR)/5_1_congestion_repair.rpt
     estimate_parasitics -global_routing
+    read_constraints
     report_stage 5_1_global_route_repair
 }
 save_checkpoint 5_1_global_route
