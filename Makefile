@@ -20,7 +20,7 @@ include scripts/checks.mk
 include scripts/handoff.mk
 
 .PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean \
-    cts route eco finish gds check-clock signoff
+    cts route eco finish final-report gds check-clock signoff
 .DELETE_ON_ERROR:
 
 # The included rules would otherwise make their first target the default.
@@ -84,11 +84,21 @@ finish: $(RESULTS_DIR)/6_final.odb
 $(RESULTS_DIR)/6_final.odb: flow/finish.tcl $(RESULTS_DIR)/5_eco.odb
 	$(call stage,6_final,flow/finish.tcl)
 
+# The final block is timed on the open extractor's parasitics, which sign-off
+# extracts too. The layout tool's own extractor reads about 9% more wire
+# capacitance on the same routing.
+$(RESULTS_DIR)/6_final.rcx.spef: flow/extract.tcl $(RESULTS_DIR)/6_final.odb
+	STAGE=6_final $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/6_extract.log 2>&1
+
+final-report: $(REPORTS_DIR)/6_final_timing.rpt
+$(REPORTS_DIR)/6_final_timing.rpt: flow/report_final.tcl $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.rcx.spef
+	$(call stage,6_report,flow/report_final.tcl)
+
 # The GDS is streamed from the final DEF by KLayout, with the cells' own
 # layouts. The SRAM has no layout in the kit and stays an empty box.
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-gds: $(RESULTS_DIR)/6_final.gds
+gds: $(RESULTS_DIR)/6_final.gds $(REPORTS_DIR)/6_final_timing.rpt
 $(RESULTS_DIR)/6_final.gds: flow/merge_gds.py $(RESULTS_DIR)/6_final.odb
 	@start=$$(date +%s); \
 	$(PYTHON) flow/merge_gds.py --def $(RESULTS_DIR)/6_final.def --tech $(KLAYOUT_TECH_FILE) \

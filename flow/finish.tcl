@@ -35,7 +35,3 @@ check_supplies
 # The netlist leaves out the cells that have no logic.
 save_checkpoint 6_final def
 write_verilog -remove_cells [list $env(TAP_CELL_NAME) {*}$env(FILL_CELLS)] $env(RESULTS_DIR)/6_final.v
-
-set ::clock_tree_built 1
-extract_routed 6_final
-report_stage 6_final

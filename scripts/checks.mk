@@ -3,7 +3,7 @@
 
 # The placement figure comes from the placement report, and the clock tree
 # and routed figures from the stage figures.
-check-margins: $(REPORTS_DIR)/3_place_timing.rpt $(RESULTS_DIR)/6_final.odb
+check-margins: $(REPORTS_DIR)/3_place_timing.rpt $(REPORTS_DIR)/6_final_timing.rpt
 	@mkdir -p $(LOG_DIR)
 	@tclsh scripts/check_margins.tcl > $(LOG_DIR)/check_margins.log 2>&1; status=$$?; \
 	cat $(LOG_DIR)/check_margins.log; exit $$status

@@ -29,11 +29,8 @@ export HANDOFF_DIR HANDOFF_TIMING_SDC
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_CHECKS)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF_DIR), all read back"
 
-# The open extractor with the kit's rules, as sign-off extracts. The rules
-# hold one model, so the one SPEF serves both the slow and the fast corner.
-$(RESULTS_DIR)/6_final.rcx.spef: flow/extract.tcl $(RESULTS_DIR)/6_final.odb
-	STAGE=6_final $(OPENROAD) flow/extract.tcl > $(LOG_DIR)/6_extract.log 2>&1
-
+# The SPEF is the open extractor's, as sign-off extracts. The kit's rules
+# hold one model, so the one file serves both the slow and the fast corner.
 $(HANDOFF_DIR)/pba.spef: $(RESULTS_DIR)/6_final.rcx.spef
 	@mkdir -p $(@D)
 	cp $< $@
