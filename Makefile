@@ -61,11 +61,11 @@ $(RESULTS_DIR)/2_3_scan.odb: flow/scan_replace.tcl $(RESULTS_DIR)/2_2_pdn.odb
 	$(call stage,2_3_scan,flow/scan_replace.tcl)
 
 place: $(RESULTS_DIR)/3_place.odb
-$(RESULTS_DIR)/3_place.odb: flow/place.tcl $(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE)
+$(RESULTS_DIR)/3_place.odb: flow/place.tcl flow/scan.tcl $(RESULTS_DIR)/2_3_scan.odb $(SDC_FILE)
 	$(call stage,3_place,flow/place.tcl)
 
 cts: $(RESULTS_DIR)/4_cts.odb
-$(RESULTS_DIR)/4_cts.odb: flow/cts.tcl $(RESULTS_DIR)/3_place.odb $(SDC_FILE)
+$(RESULTS_DIR)/4_cts.odb: flow/cts.tcl flow/scan.tcl $(RESULTS_DIR)/3_place.odb $(SDC_FILE)
 	$(call stage,4_cts,flow/cts.tcl)
 
 route: $(RESULTS_DIR)/5_route.odb

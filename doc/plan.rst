@@ -209,7 +209,10 @@ Mode      Setting
 
 Every flop is a scan flop. Chains are stitched by location after the first
 global placement, 15 on ``gclk`` and one on ``eclk``, never mixing clocks and
-never ending on a synchronizer's first stage. Clock gates are ICG cells behind
+never ending on a synchronizer's first stage. Once the clock tree is built
+they are stitched again with the same ports and counts, leaf by leaf, so that
+neighbours on a chain share the net that drives their clock pins and a link
+sees almost no skew. Clock gates are ICG cells behind
 ``pba_clock_gate``, with their test enable on ``scan_en``.
 
 ``gclk`` enters at the south centre. The farthest sink is about 280 um away.

@@ -219,6 +219,43 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunks trunk nets on rule $env(CLOCK_NDR)"
 
+# SCAN CHAINS AGAIN
+# The chains of placement are taken apart and stitched again by clock leaf,
+# with the same scan ports and the same count of chains on each clock. The
+# port buffers stay, and the list of chains is written anew.
+source [file dirname [info script]]/scan.tcl
+set domains [scan_domains]
+set heads {}
+set tails {}
+dict for {clock ports} $env(SCAN_CHAIN_PORTS) {
+    foreach port $ports {
+        dict set heads $port [chain_head $port]
+        dict set tails $port [chain_tail $port]
+    }
+}
+set swept [unstitch [concat {*}[dict values $domains]] [dict values $heads] [dict values $tails]]
+puts "cts: chains taken apart, $swept nets swept"
+
+set chain_file [open $env(REPORTS_DIR)/scan_chains.txt w]
+dict for {clock count} $env(SCAN_CHAINS) {
+    set flops [by_leaf [dict get $domains $clock]]
+    set ports [dict get $env(SCAN_CHAIN_PORTS) $clock]
+    if {[llength $ports] != $count} { stop "$clock has $count chains but [llength $ports] scan ports" }
+    set total [llength $flops]
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * $total / $count}]
+        set last [expr {($chain + 1) * $total / $count - 1}]
+        set order [away_from_tail [order_by_leaf [lrange $flops $first $last]] "$chain of $clock"]
+        set port [lindex $ports $chain]
+        set net [link_chain [dict get $heads $port] $order]
+        [dict get $tails $port] connect $net
+        foreach flop $order { puts $chain_file "$port $clock [$flop getName]" }
+        set leaves [llength [lsort -unique [lmap flop $order { leaf_of $flop }]]]
+        puts "cts: scan chain $port on $clock: [llength $order] flops on $leaves clock leaves"
+    }
+}
+close $chain_file
+
 # TIMING WITH THE TREE
 # The constraints are read again with the tree built, so that port delays
 # count from the mean clock arrival. Reading them also resets the clock wires.
@@ -236,6 +273,9 @@ repair_design
 repair_timing -setup -setup_margin $env(CTS_SETUP_SLACK_MARGIN)
 
 # HOLD
+# The state that hold repair meets is kept, so that its repairs can be sorted
+# by path (make hold-paths).
+save_checkpoint 4_cts_tree def
 repair_hold $env(HOLD_SLACK_MARGIN)
 
 # LEGALIZATION

@@ -17,124 +17,8 @@ set db [ord::get_db]
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $env(PLACE_DENSITY)
 
 # SCAN CHAINS
-# Flops are sorted by the clock port behind their clock pin, through clock
-# gates and buffers. Each clock's flops are cut into vertical slabs of equal
-# count, west to east, and each chain runs north up the west half of its slab
-# and back south down the east half, so both ends lie near the south edge.
-proc clock_of {iterm} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} { return "" }
-        foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master]} {
-            set iterm [$inst findITerm CLK]
-        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-            set iterm [$inst findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Within each half the flops go band by band, and across each band alternately
-# east and west, so that neighbours on the chain are neighbours on the die.
-proc serpentine {keyed band direction} {
-    set bands {}
-    foreach item $keyed { dict lappend bands [expr {[lindex $item 2] / $band}] $item }
-    set order {}
-    set east 1
-    foreach key [lsort -integer {*}$direction [dict keys $bands]] {
-        lappend order {*}[lsort -integer [expr {$east ? "-increasing" : "-decreasing"}] -index 1 [dict get $bands $key]]
-        set east [expr {!$east}]
-    }
-    return $order
-}
-
-proc order_slab {flops} {
-    set band [dbu $::env(SCAN_BAND_HEIGHT)]
-    set keyed [lsort -integer -index 1 [lmap flop $flops { list $flop {*}[centre $flop] }]]
-    set half [expr {[llength $keyed] / 2}]
-    set up [serpentine [lrange $keyed 0 [expr {$half - 1}]] $band -increasing]
-    set down [serpentine [lrange $keyed $half end] $band -decreasing]
-    lmap item [concat $up $down] { lindex $item 0 }
-}
-
-proc net_of {iterm name} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] $name]
-        $iterm connect $net
-    }
-    return $net
-}
-
-proc port_net {name} {
-    set block [ord::get_db_block]
-    set bterm [$block findBTerm $name]
-    if {$bterm eq "NULL"} { stop "no port $name" }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
-        $bterm connect $net
-    }
-    return $net
-}
-
-# The scan outputs are tied low in the netlist. Each port moves onto the QN net
-# of its chain's last flop, and the tie cells and buffers that drove it, left
-# without loads, are removed.
-proc sweep {net} {
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} return
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} return
-        }
-        set driver [$net getFirstOutput]
-        odb::dbNet_destroy $net
-        if {$driver eq "NULL"} return
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|INV|TIE)} $master]} return
-        set net [expr {[string match TIE* $master] ? "NULL" : [[$inst findITerm A] getNet]}]
-        odb::dbInst_destroy $inst
-    }
-}
-
-proc drive_port {name net} {
-    set bterm [[ord::get_db_block] findBTerm $name]
-    if {$bterm eq "NULL"} { stop "no port $name" }
-    set old [$bterm getNet]
-    if {$old ne "NULL"} {
-        $bterm disconnect
-        sweep $old
-    }
-    $bterm connect $net
-}
-
-set domains {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![is_scan_flop $master]} continue
-    if {[string match SDFL* $master]} { stop "[$inst getName] is clocked on the falling edge" }
-    set clock [clock_of [$inst findITerm CLK]]
-    if {$clock eq ""} { stop "no clock port found behind [$inst getName]" }
-    dict lappend domains $clock $inst
-}
-foreach clock [dict keys $domains] {
-    if {![dict exists $env(SCAN_CHAINS) $clock]} { stop "flops on $clock have no scan chain" }
-}
+source [file dirname [info script]]/scan.tcl
+set domains [scan_domains]
 
 set chain_file [open $env(REPORTS_DIR)/scan_chains.txt w]
 dict for {clock count} $env(SCAN_CHAINS) {
@@ -146,23 +30,10 @@ dict for {clock count} $env(SCAN_CHAINS) {
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
-        set order [order_slab [lrange $flops $first $last]]
-
-        # A chain that ends on a synchronizer's first stage would carry an
-        # asynchronous capture to the scan output, so such flops move to the head.
-        for {set turn 0} {$turn < [llength $order]} {incr turn} {
-            if {![regexp -- $env(SYNC_FIRST_STAGE_REGEX) [[lindex $order end] getName]]} break
-            set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
-        }
-        if {$turn == [llength $order]} { stop "chain $chain of $clock holds only synchronizer first stages" }
-
+        set order [away_from_tail [order_slab [lrange $flops $first $last]] "$chain of $clock"]
         set port [lindex $ports $chain]
-        set net [port_net $env(SCAN_IN)\[$port\]]
-        foreach flop $order {
-            [$flop findITerm SI] connect $net
-            set net [net_of [$flop findITerm QN] "[$flop getName]_scan"]
-            puts $chain_file "$port $clock [$flop getName]"
-        }
+        set net [link_chain [port_net $env(SCAN_IN)\[$port\]] $order]
+        foreach flop $order { puts $chain_file "$port $clock [$flop getName]" }
         drive_port $env(SCAN_OUT)\[$port\] $net
         puts "scan chain $port on $clock: [llength $order] flops"
     }

@@ -102,7 +102,13 @@ export SRAM_CLOCK_TRIM_SPAN = 40
 export CLOCK_NDR = CLOCK_2S
 export CLOCK_NDR_LAYERS = M5:M7
 export CTS_SETUP_SLACK_MARGIN = 47
-export HOLD_SLACK_MARGIN = 15
+# The hold margin comes from make hold-margin on run signoff-03. Of the
+# endpoints within 10 ps of the tree stage's worst hold, 99% lost at most
+# 5.2 ps from the estimate to the routed extraction (10.7 ps at the worst), and
+# on sign-off's 200 worst hold endpoints sign-off read up to 1.5 ps less than
+# the flow. The margin is their sum, rounded up, and the ECO mends the few
+# ends beyond it.
+export HOLD_SLACK_MARGIN = 7
 
 # ROUTING
 export ROUTE_SETUP_SLACK_MARGIN = 0

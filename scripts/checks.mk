@@ -30,3 +30,35 @@ clock-gating: $(CLOCK_GATING_NETLIST) scripts/clock_gating.py scripts/clock_gati
 	    --report $(REPORTS_DIR)/clock_gating.txt > $(LOG_DIR)/clock_gating.log 2>&1; status=$$?; \
 	sed -n '3,7p' $(LOG_DIR)/clock_gating.log; grep -E 'ungated flops|^MISS|^clock_gating' $(LOG_DIR)/clock_gating.log; \
 	exit $$status
+
+# HOLD PATHS
+# Hold at the fast corner is sorted by path kind on the tree stage's state
+# before hold repair, in both modes, and the cells that the repair added are
+# put to the kind of their worst path.
+.PHONY: hold-paths hold-margin
+
+hold-paths: $(RESULTS_DIR)/4_cts.odb
+	@mkdir -p $(LOG_DIR)
+	HOLD_STAGE=4_cts_tree HOLD_MODE=func $(call pnr_stage,hold_paths_func,scripts/hold_paths.tcl) > /dev/null
+	HOLD_STAGE=4_cts_tree HOLD_MODE=shift $(call pnr_stage,hold_paths_shift,scripts/hold_paths.tcl) > /dev/null
+	HOLD_STAGE=4_cts HOLD_MODE=func HOLD_BEFORE_DEF=$(RESULTS_DIR)/4_cts_tree.def \
+	    $(call pnr_stage,hold_paths_repaired,scripts/hold_paths.tcl) > /dev/null
+	@cat $(REPORTS_DIR)/hold_4_cts_tree_func.txt $(REPORTS_DIR)/hold_4_cts_tree_shift.txt
+	@sed -n '/^cells added/,$$p' $(REPORTS_DIR)/hold_4_cts_func.txt
+
+# HOLD MARGIN
+# The flow's hold at the fast corner in func mode is read on the tree stage's
+# estimate, on the routed extraction and on the final block, and compared
+# endpoint by endpoint with sign-off's own figures on the same final block.
+SIGNOFF_HOLD_FACTS ?= build/signoff/hold-timing/timing/func/FF/sta.tsv
+
+hold-margin: $(RESULTS_DIR)/6_final.rcx.spef $(RESULTS_DIR)/5_route.rcx.spef
+	@mkdir -p $(LOG_DIR)
+	HOLD_STAGE=4_cts HOLD_MODE=func $(call pnr_stage,hold_margin_tree,scripts/hold_paths.tcl) > /dev/null
+	HOLD_STAGE=5_route HOLD_MODE=func HOLD_SPEF=$(RESULTS_DIR)/5_route.rcx.spef \
+	    $(call pnr_stage,hold_margin_route,scripts/hold_paths.tcl) > /dev/null
+	HOLD_STAGE=6_final HOLD_MODE=func HOLD_SPEF=$(RESULTS_DIR)/6_final.rcx.spef \
+	    $(call pnr_stage,hold_margin_final,scripts/hold_paths.tcl) > /dev/null
+	@tclsh scripts/hold_margin.tcl $(REPORTS_DIR)/hold_4_cts_func.tsv $(REPORTS_DIR)/hold_5_route_func.tsv \
+	    $(REPORTS_DIR)/hold_6_final_func.tsv $(SIGNOFF_HOLD_FACTS) > $(REPORTS_DIR)/hold_margin.txt; status=$$?; \
+	cat $(REPORTS_DIR)/hold_margin.txt; exit $$status

@@ -28,7 +28,7 @@ name = "fakeram_256x64"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched by location after the first global placement"
+reason = "scan flops are swapped in and stitched by location after the first global placement, and stitched again by clock leaf after the clock tree"
 
 # CROSSINGS
 [[crossing]]

@@ -7,6 +7,8 @@ file mkdir $out
 
 # DESIGN
 # Both sides are timed at the slow corner alone, with the clock tree built.
+# The constraints take the clock arrivals of the moment they are read, so each
+# side reads them again once its parasitics are in.
 load_checkpoint $env(RC_STAGE)
 set ::clock_tree_built 1
 read_sdc $env(RC_SDC)
@@ -71,6 +73,7 @@ proc write_endpoints {path pins} {
 # part.
 if {$side eq "extracted"} {
     read_spef $env(RC_SPEF)
+    read_sdc $env(RC_SDC)
     set count $env(RC_ENDPOINTS)
     set worst {}
     foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1] {
@@ -92,6 +95,7 @@ if {$side eq "extracted"} {
 # endpoints are those of the extracted side, found by their full names.
 if {$side eq "estimated"} {
     estimate_parasitics -global_routing -spef_file $out/estimated.spef
+    read_sdc $env(RC_SDC)
     set pins {}
     set channel [open $env(RC_EXTRACTED)/endpoints.csv]
     gets $channel
