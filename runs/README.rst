@@ -94,7 +94,7 @@ run, signoff-03.
      - 0 (router and sign-off), LVS pass
      - 13,940 um2, 56.1%
    * - `sram-01 <sram-01.rst>`_
-     - working tree after f6b13a7, not committed, on the placement of signoff-03
+     - f6b13a7 with the changes of aaa9cf0, on the placement of signoff-03
      - routed, GDS, clock check
      - +147.2, +150.8 between registers
      - 0

@@ -3,7 +3,8 @@ hold-01: scan chains stitched by clock leaf, hold margin from measurement
 
 The netlist and placement of signoff-03, taken through the clock tree,
 routing, the ECO stage, fill and the GDS with ``make gds NUM_CORES=4``, from
-the working tree on top of commit f6b13a7. In signoff-03 the tree stage's hold
+commit f6b13a7 with the scan and hold changes that landed as commit
+8b13eaa. In signoff-03 the tree stage's hold
 repair added 9,026 cells and the ECO 559, about 11% of the routed cells. The
 same commit rerun at four threads gave the same figures, so signoff-03 serves
 as the baseline below.

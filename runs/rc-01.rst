@@ -25,7 +25,7 @@ The fix fits the layer values to the layout tool's estimate itself, by
 probing it one layer at a time at the checkpoint, and ``make rc-check`` now
 judges that estimate. The fit was made from signoff-03's checkpoints, and
 the whole layout was then built again with it (``make gds NUM_CORES=4`` on
-commit f6b13a7 with this change's scripts, in 13 minutes with synthesis).
+commit f6b13a7 with the scripts and fit that landed as commit 77f53fc, in 13 minutes with synthesis).
 Synthesis reads the RC set-up too, and gave 70,010 cells against 70,167.
 
 Layout

@@ -3,7 +3,7 @@ sram-01: SRAM clock lead inside its window
 
 The clock tree, routing, the ECO stage, fill and the GDS were run again on the
 placed database of signoff-03 (commit 0647878), with the SRAM clock scripts of
-the working tree after commit f6b13a7, not committed. Placement was not run
+commit f6b13a7 with the changes that landed as commit aaa9cf0. Placement was not run
 again. The leads are the clock check's (``make check-clock``) on the final
 DEF, which the open extractor extracts with the kit's rules.
 

@@ -17,7 +17,8 @@ and with every SPEF of the routed block. The change is in
 and ``flow/finish.tcl``. The full comparison is in the correlation note,
 section "Flow timer against sign-off".
 
-Two runs were made with the change on top of commit f6b13a7. First, the
+Two runs were made on commit f6b13a7 with the change that landed as commit
+15ad169. First, the
 final stage alone was run again on the ECO database of signoff-03, which
 gave the same final database. Then ``make gds NUM_CORES=4`` rebuilt the
 block from the floorplan on, because ``flow/common.tcl`` is an input of the
