@@ -181,6 +181,13 @@ for {set pass 1} {$pass <= $env(SRAM_CLOCK_PASSES)} {incr pass} {
         if {abs([sram_lead $sram $flops slow] - $env(SRAM_CLOCK_AIM)) <= $env(SRAM_CLOCK_TOLERANCE)} continue
         untrim_sram $sram
         dict set chosen $sram [lreplace [dict get $chosen $sram] 4 4 [trim_sram $sram $flops]]
+
+        # The tap loads the tree above the SRAM's own flops, so a lead that the
+        # trims cannot bring back means the tap was wrong, and the taps are
+        # tried again on the tree as it now stands.
+        if {abs([sram_lead $sram $flops slow] - $env(SRAM_CLOCK_AIM)) > $env(SRAM_CLOCK_TOLERANCE)} {
+            dict set chosen $sram [choose_tap $sram {*}[dict get $taps $sram]]
+        }
         incr moved
     }
     puts "cts: pass $pass, $moved SRAMs trimmed again"

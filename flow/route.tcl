@@ -26,7 +26,7 @@ if {[register_slack slow] < $env(ROUTE_SETUP_SLACK_MARGIN) || [corner_slack fast
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $env(ROUTE_SETUP_SLACK_MARGIN)
-    repair_hold $env(HOLD_SLACK_MARGIN)
+    repair_hold $env(ROUTE_HOLD_SLACK_MARGIN)
     detailed_placement
     global_route -end_incremental -congestion_report_file $env(REPORTS_DIR)/5_1_congestion_repair.rpt
     estimate_parasitics -global_routing

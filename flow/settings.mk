@@ -112,6 +112,10 @@ export HOLD_SLACK_MARGIN = 7
 
 # ROUTING
 export ROUTE_SETUP_SLACK_MARGIN = 0
+# Global routes only mend the ends that they break. At the tree stage's margin
+# they took a thousand more buffers for two input ports 1 to 3 ps short, and
+# the ECO repairs hold on the extracted wires after routing.
+export ROUTE_HOLD_SLACK_MARGIN = 0
 export ROUTE_START_SLACK = 20
 export DETAILED_ROUTE_END_ITERATION = 30
 
