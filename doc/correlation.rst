@@ -271,10 +271,11 @@ reconvergence pessimism removal, uncertainty, the 5% derates, the SRAM's
 inputs off, the 303 SRAM setup endpoints among the flow's 5,000 worst
 agreed with sign-off within 0.4 ps.
 
-The open extractor run on the ECO's DEF gives sign-off's SPEF on every
-net, since fill adds no wiring. The final figures could be timed on it as
-the ECO already is, which would leave the joint inputs alone, 5.8 ps on the
-worst path. That needs its own make rule and is not part of this change.
+The open extractor run on the final DEF gives sign-off's SPEF on every net,
+since fill adds no wiring. The final stage's figures are therefore timed on
+it, in a report stage of its own (``make final-report``), and only the joint
+inputs remain between the flow and sign-off on the final block. The ECO
+already times on the open extraction of the routed block.
 
 Output ports
 ~~~~~~~~~~~~
@@ -295,8 +296,11 @@ Figures
 
 Slacks in ps, func mode, setup at SS and hold at FF. "Flow before" is the
 flow's own report as run signoff-03 wrote it, and "Flow after" is the same
-stage with this change. The database of run timer-01 was built again from
-the floorplan with the change.
+stage with the constraints read again on the routed parasitics. The database
+of run timer-01 was built again from the floorplan with that change. Run
+route-03 (commit 8b13eaa) also times the final stage on the open extraction,
+and its sign-off figures come from the sign-off command's timing group on
+the same database.
 
 =============== ============ =========== =========== =========== ============
 Database        Figure       Flow before Flow after  Sign-off    Flow after
@@ -307,12 +311,16 @@ signoff-03      setup, SS    +137.9      +162.0      +174.9      -12.9
 signoff-03      hold, FF     +8.1        +11.6       +11.8       -0.2
 timer-01        setup, SS    not run     +168.1      +179.2      -11.1
 timer-01        hold, FF     not run     +12.0       +11.8       +0.3
+route-03        setup, SS    not run     +143.2      +143.2      0.0
+route-03        hold, FF     not run     +7.8        +7.8        0.0
 =============== ============ =========== =========== =========== ============
 
-Hold now agrees within 0.3 ps. The setup gap is 12.9 ps on the signoff-03
-database and 11.1 ps on timer-01, over the aim of 10 ps. On signoff-03 it
-is the extraction (7.1 ps) and the joint inputs (5.8 ps). On timer-01 the
-flow's timer read +173.8 ps on sign-off's SPEF, so 5.7 ps is the extraction
-and 5.4 ps lies between the timers, which we did not trace further there. The worst endpoint differs there: sign-off's is
-``u_low_water.sum[13]`` (+179.2 ps), and the flow's is ``addr_in[6]`` of
-free-list bank 6 (+168.1 ps), which sign-off reads at +179.5 ps.
+With the constraints read on the layout tool's own extraction, hold agreed
+within 0.3 ps and setup read 11 to 13 ps low: on signoff-03 the extraction
+took 7.1 ps and the joint inputs 5.8 ps, and on timer-01 5.7 ps and 5.4 ps.
+Timed on the open extraction, the final figures of route-03 equal
+sign-off's to 0.1 ps on both worst paths (``u_low_water.sum[12]`` for
+setup and the ``scan_in[15]`` input to the eclk reset synchronizer for
+hold). The joint inputs can still make the flow read a path up to about 6 ps
+low where a gate with joined inputs lies on it. We did not check which paths
+of route-03 hold such a gate.
