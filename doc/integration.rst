@@ -365,31 +365,53 @@ would likely help most there, but we have not analysed it.
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff/`` from the final layout.
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout and reads each one back. ``make signoff`` runs it too, and the
+sign-off command compares the committed abstract (``views/pba.lef``) with the
+one just built.
 
-============== ============================================ ========== ============================================
-View           Contents                                     Corner     Caveats
-============== ============================================ ========== ============================================
-GDS            the routed block, cells as instances of the             the SRAM cell is an empty box, since the
-               kit's cell layouts, pins labelled                       kit ships no layout for ``fakeram_256x64``
-LEF abstract   outline, pins and obstructions
-Liberty        port timing of the ``func`` mode, one file   SS, FF, TT each corner written in a session of its
-               a corner                                                own, from constraints without
-                                                                       ``set_driving_cell``, with typical-only
-                                                                       SRAM arcs
-netlist        the final netlist without fill and tap                  scan chains stitched
-               cells, and one with supply pins
-SPEF           extracted wires of the final layout          max RC,    the kit has one set of extraction rules,
-                                                            min RC     and sign-off's SS and FF extractions hold
-                                                                       the same 89.43 pF of wire
-SDC            ``func`` and ``shift`` constraints in plain             the mean arrivals are this layout's
-               numbers
-============== ============================================ ========== ============================================
+================= ========================================= ========== ==========================================
+File              Contents                                  Corner     Caveats
+================= ========================================= ========== ==========================================
+``pba.gds``       the routed and filled block, cells as                the SRAM cell is an empty box, since the
+                  instances of the kit's cell layouts                  kit ships no layout for ``fakeram_256x64``
+``pba.lef``       outline, every signal pin on its edge                M9 is free between the supply straps
+                  and layer, VDD and VSS as the M9 straps,
+                  M1 to M7 blocked over the block and M8
+                  over the mesh
+``pba.v``         the final netlist without fill and tap               scan chains as stitched after the tree
+                  cells
+``pba_pg.v``      the same netlist with VDD and VSS                    for LVS at the top
+                  connected
+``pba.spef``      extracted wires of the final layout       max and    the kit has one set of extraction rules,
+                                                            min RC     so one file serves both corners
+``pba_SS.lib``,   timing of the ports in ``func`` mode,     SS, TT, FF ideal clock edge at ``gclk`` and ``eclk``,
+``pba_TT.lib``,   each corner written in a session of its              typical-only SRAM arcs, checks with the
+``pba_FF.lib``    own, from constraints without                        block's 5% derates but delay arcs without
+                  ``set_driving_cell``                                 them, and ``scan_out`` with plain arcs
+``pba_func.sdc``, the constraints of each mode in plain                port delays count from the clock edge at
+``pba_shift.sdc`` numbers, sourcing no file                            the port with the SS latency added for
+                                                                       ``-max`` and the FF latency for ``-min``
+================= ========================================= ========== ==========================================
 
-Writing each Liberty corner in its own session keeps the fast view's
-clock-to-output its own. Leaving out ``set_driving_cell`` keeps the clock
-port's driver out of every arc, where it would make hold at the top look
-better than flat timing.
+Each view is read back by the open tools. The abstract and both netlists
+link in OpenROAD, with every pin matching a port and drawn as in the layout.
+Each Liberty view loads in OpenSTA, and its clock-to-output and setup at 34
+port figures across the core, command and event interfaces agree with the
+flat timing of the block at the same corner. A model may read up to 2 ps or
+0.5% optimistic, the interpolation of its tables at the 5 fF load, and up
+to 10 ps or 2% pessimistic, since it follows the layout tool's timer. The
+SPEF annotates every net that has a load. Each hand-off SDC is timed
+against the project's own on the routed block, and the worst slack of every
+path group and the slack at every port endpoint must agree within 0.5 ps.
+In shift mode both leave the same 11,272 endpoints unconstrained in
+OpenSTA, which passes no clock through a clock gate whose test enable is
+held high (10,520 pins of gated registers and 752 scan inputs and outputs
+that only such registers launch). Sign-off times those registers. The
+hand-off SDC matches only one corner for each bound, so used at TT, or for
+setup at FF and hold at SS, its port delays are off by the difference of
+the clock latencies between the corners (about 95 ps between SS and FF).
+The latencies of each corner are written as a comment at its head.
 
 The following figures and checks rest on the SRAM's typical-only view, with the
 constraints' 10% derate at every corner, and are estimates:
