@@ -371,7 +371,7 @@ proc read_modify_write_cells {} {
     return $cells
 }
 
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
     set nets {}
     dict for {name cell} [read_modify_write_cells] {
         foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
@@ -387,7 +387,7 @@ proc repair_hold {margin} {
 
     if {[llength $held]} { set_dont_touch $held }
     unset_dont_use $::tech_hold_fix
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$args
     set_dont_use $::tech_hold_fix
     if {[llength $held]} { unset_dont_touch $held }
 

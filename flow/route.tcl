@@ -22,11 +22,15 @@ report_stage 5_1_global_route
 
 # REPAIR ON GLOBAL ROUTES
 # Only what the routes break is repaired, against the routed margin of 0 ps.
+# Ends that still meet hold get no padding here, where the tool's hook knows
+# how to say so.
+set ::route_hold_options {}
+tool_hook route_hold
 if {[register_slack slow] < $env(ROUTE_SETUP_SLACK_MARGIN) || [corner_slack fast min] < 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $env(ROUTE_SETUP_SLACK_MARGIN)
-    repair_hold $env(ROUTE_HOLD_SLACK_MARGIN)
+    repair_hold $env(ROUTE_HOLD_SLACK_MARGIN) {*}$::route_hold_options
     detailed_placement
     global_route -end_incremental -congestion_report_file $env(REPORTS_DIR)/5_1_congestion_repair.rpt
     estimate_parasitics -global_routing
