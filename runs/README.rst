@@ -102,3 +102,39 @@ run, signoff-03.
      - 0
      - 0 (router)
      - 13,983 um2, 56.2%
+   * - `hold-01 <hold-01.rst>`_
+     - f6b13a7 with the changes of 8b13eaa, four threads
+     - routed, GDS, sign-off timing and power groups
+     - +136.1, +165.5 between registers; +177.0 (sign-off, SS)
+     - 0
+     - +5.4; +6.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 13,441 um2, 54.9%
+   * - `timer-01 <timer-01.rst>`_
+     - f6b13a7 with the change of 15ad169, four threads
+     - routed, GDS, sign-off timing group
+     - +168.1; +179.2 (sign-off, SS)
+     - 0
+     - +12.0; +11.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 13,944 um2, 56.1%
+   * - `rc-01 <rc-01.rst>`_
+     - f6b13a7 with the fit of 77f53fc, four threads
+     - routed, GDS, RC check
+     - +131.4, +149.3 between registers
+     - 0
+     - +12.3
+     - 0
+     - 0 (router)
+     - 14,021 um2, 56.3%
+   * - `route-03 <route-03.rst>`_
+     - 8b13eaa
+     - routed, GDS, sign-off timing group, own checks
+     - +143.2; +143.2 (sign-off, SS)
+     - 0
+     - +7.8; +7.8 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 13,526 um2, 55.1%
