@@ -237,7 +237,7 @@ reset, such as a grant-cache slot, a delta-buffer entry, a landing slot or a
 queue position. ``make clock-gating`` traces the clock pin of every flop in
 the final netlist through buffers and inverters to a gate or a clock port, and
 fails on a netlist that it cannot read or a clock that passes any other cell.
-On the final netlist of run signoff-03 (commit 0647878) half of the flops are
+On the final netlist of run signoff-04 (commit 7f54413) half of the flops are
 gated.
 
 ======== ======= ====== ====== =====
@@ -253,11 +253,11 @@ grant caches to 10% in the core ports, and the crossbar, the completion and
 freed-page networks, the command interface and the low-water detector have no
 gate.
 
-Of the 9,579 ungated flops, 2,495 load in every cycle (pin registers, pipeline
-stages and synchronizers). The other 7,084 hold their value through a
+Of the 9,579 ungated flops, 2,493 load in every cycle (pin registers, pipeline
+stages and synchronizers). The other 7,086 hold their value through a
 feedback path from their own output to D, so they have an enable of some kind:
 
-- 2,900 have a synchronous reset. No gate in the RTL carries the reset in its
+- 2,902 have a synchronous reset. No gate in the RTL carries the reset in its
   enable, so a reset register stays on the free clock, where a closed gate
   cannot hold off its reset. These are counters, pointers, valid flags, the
   per-entry state flags of the delta buffers (1,152) and the quota registers

@@ -6,8 +6,9 @@ and at FF for hold, in ps, from the flow's own reports unless the record says
 sign-off. Area is the standard-cell area, with the utilization of the core.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
-which ``make signoff`` passes. It holds the figures of the latest recorded
-run, signoff-03.
+which ``make signoff`` passes by default. It holds the figures of the latest
+recorded run, signoff-04, against which a release run (``--release``, which
+the command takes only without ``--record``) compares its own.
 
 .. list-table::
    :header-rows: 1
@@ -138,3 +139,13 @@ run, signoff-03.
      - 0
      - 0 (router)
      - 13,526 um2, 55.1%
+   * - `signoff-04 <signoff-04.rst>`_
+     - 7f54413, clean checkout, ``make signoff``; release judged at 4757ae8
+     - whole sign-off run recorded, release run, every own check, hand-off
+       views read back
+     - +149.7 (sign-off, SS), +149.5 in the flow
+     - 0
+     - +7.9 (sign-off, FF), +7.9 in the flow
+     - 0
+     - 0 (router and sign-off), LVS pass
+     - 13,499 um2, 55.0%
