@@ -80,6 +80,8 @@ def read_clock_log(path):
         ("tree", re.compile(r"^(\w+) (slow|fast): insertion ([\d.]+) ps \((\S+)\), skew ([\d.]+) ps, "
                             r"mean ([\d.]+) ps over (\d+) pins$")),
         ("sram", re.compile(r"^SRAM (\S+)\s+(\d+) flops, lead (-?[\d.]+) ps at slow, lead (-?[\d.]+) ps at fast$")),
+        ("leads", re.compile(r"^SRAM leads (-?[\d.]+) to (-?[\d.]+) ps at (slow|fast), (-?[\d.]+) ps inside the window "
+                             r"at the nearer edge$")),
         ("ports", re.compile(r"^(\w+) (slow|fast): (\d+) port registers, worst ([-+][\d.]+) ps from the mean "
                              r"of ([\d.]+) ps \((\S+)\)$")),
         ("miss", re.compile(r"^MISS: (.*)$")),
@@ -104,6 +106,8 @@ def read_clock_log(path):
         elif kind == "ports":
             clock, corner, count, offset, mean, pin = match.groups()
             log["ports"][(clock, corner)] = (int(count), float(offset), float(mean), pin)
+        elif kind == "leads":
+            log["leads"] = (float(match.group(1)), float(match.group(2)), match.group(3), number)
         elif kind == "miss":
             log["misses"].append(match.group(1))
         else:
@@ -120,6 +124,15 @@ def read_clock_log(path):
                 fail(f"{path}: no {clock} port registers at {corner}")
     if len(log["srams"]) != 12:
         fail(f"{path}: {len(log['srams'])} SRAM lines, expected 12")
+
+    # Older logs have no summary line. Where there is one, it must agree with
+    # the leads of the SRAM lines.
+    if "leads" in log:
+        low, high, corner, number = log["leads"]
+        leads = [values[1 if corner == "slow" else 2] for values in log["srams"].values()]
+        if (low, high) != (min(leads), max(leads)):
+            fail(f"{path}:{number}: SRAM leads {low} to {high} ps at {corner}, but the SRAM lines give "
+                 f"{min(leads)} to {max(leads)} ps")
     return log
 
 
