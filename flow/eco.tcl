@@ -90,8 +90,12 @@ if {$setup < $env(ROUTE_SETUP_SLACK_MARGIN)} {
 }
 # A changed SRAM clock moves hold into that SRAM, which is repaired again. On
 # the sign-off extraction a small margin serves, where the full one would pad
-# thousands of scan paths that already meet hold.
-if {$hold < 0 || [llength $off]} { repair_hold $env(ECO_HOLD_SLACK_MARGIN) }
+# thousands of scan paths that already meet hold. Ends that meet the margin
+# get no padding either: in release 1.0 this round found 7 ends under 5 ps
+# and added 632 cells, nearly all on ends that met it.
+set ::route_hold_options {}
+tool_hook route_hold
+if {$hold < 0 || [llength $off]} { repair_hold $env(ECO_HOLD_SLACK_MARGIN) {*}$::route_hold_options }
 detailed_placement
 
 set touched {}
