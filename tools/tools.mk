@@ -71,4 +71,33 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/pba.v
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep 'Verdict' $(EQUIV_DIR)/eqcheck.out || tail -20 $(EQUIV_DIR)/eqcheck.out; exit $$status
 
+# EQUIVALENCE WITH RELEASE 1.0
+# The synthesized netlist is compared with the RTL of release 1.0, with every
+# clock gate taken as the enable of its registers. The output buffers now load
+# only when a word is offered, so a data output may differ while its valid is
+# low: both sides sit in a wrapper that shows each data output as zero then.
+# The netlist equals the current RTL by the comparison above, so a pass here
+# says that the current RTL acts as release 1.0 at every port.
+EQUIV_BASE ?= 4757ae8
+EQUIV_BASE_DIR = $(realpath build)/equiv/base
+EQUIV_AND_CELL = AND2x2_ASAP7_75t_R
+
+.PHONY: equiv-base
+equiv-base: $(SYNTH_DIR)/pba.v scripts/equiv_wrapper.py tools/eqcheck/job_base.yaml
+	rm -rf $(EQUIV_BASE_DIR)
+	mkdir -p $(EQUIV_BASE_DIR)/in $(EQUIV_BASE_DIR)/base
+	git archive $(EQUIV_BASE) rtl design.json | tar -x -C $(EQUIV_BASE_DIR)/base
+	python3 scripts/equiv_wrapper.py $(EQUIV_BASE_DIR)/base/rtl/pba.v $(TOP) $(TOP)_shown --drop scan_out \
+	    --and-cell $(EQUIV_AND_CELL) --out $(EQUIV_BASE_DIR)/in/shown.v
+	cd $(EQUIV_BASE_DIR)/base && gatesyn ref --top $(TOP)_shown $(addprefix --lib ,$(realpath $(SS_LIBS))) --threads 4 \
+	    --findings $(EQUIV_BASE_DIR)/in/ref.findings -o $(EQUIV_BASE_DIR)/in/ref.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(EQUIV_BASE_DIR)/in/shown.v \
+	    > $(EQUIV_BASE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_BASE_DIR)/ref.log; exit 1; }
+	cat $(SYNTH_DIR)/pba.v $(EQUIV_BASE_DIR)/in/shown.v > $(EQUIV_BASE_DIR)/in/net.v
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@TOP@|$(TOP)_shown|' \
+	    tools/eqcheck/job_base.yaml > $(EQUIV_BASE_DIR)/job.yaml
+	cd $(EQUIV_BASE_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep 'Verdict' $(EQUIV_BASE_DIR)/eqcheck.out || tail -20 $(EQUIV_BASE_DIR)/eqcheck.out; \
+	    echo "equiv-base: release 1.0 RTL ($(EQUIV_BASE)) against $(SYNTH_DIR)/pba.v, exit $$status"; exit $$status
+
 endif
