@@ -228,6 +228,7 @@ module pba #(
   pba_command_interface u_command (
     .clk             (gclk),
     .rst_n           (grst_sync_n),
+    .scan_en         (scan_en),
     .cmd_in_valid    (cmd_in_valid),
     .cmd_in_ready    (cmd_in_ready),
     .cmd_in_data     (cmd_in_data),
@@ -245,6 +246,7 @@ module pba #(
   pba_low_water u_low_water (
     .clk             (gclk),
     .rst_n           (grst_sync_n),
+    .scan_en         (scan_en),
     .init_done       (init_done),
     .bank_free_count (bank_free_count),
     .drain_mark      (drain_mark),
@@ -281,6 +283,7 @@ module pba #(
   pba_event_port u_event_port (
     .clk               (eclk),
     .rst_n             (erst_sync_n),
+    .scan_en           (scan_en),
     .event_request     (event_request),
     .event_data        (event_data),
     .event_acknowledge (event_acknowledge),

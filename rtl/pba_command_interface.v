@@ -2,6 +2,7 @@
 module pba_command_interface (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // COMMAND PINS
   input  wire        cmd_in_valid,
@@ -59,16 +60,29 @@ module pba_command_interface (
   reg [1:0]  bus_register;
   reg [2:0]  bus_core;
   reg [15:0] bus_value;
+  wire       threshold_write = config_write & (in_data[55:52] == 4'd0);
+  wire       threshold_clock;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
-      threshold <= 14'd512;
     end else begin
       bus_valid <= config_write & (in_data[55:54] == 2'd0);
-      if (config_write & (in_data[55:52] == 4'd0)) begin
-        threshold <= in_data[13:0];
-      end
+    end
+  end
+
+  pba_clock_gate u_threshold_gate (
+    .clk         (clk),
+    .enable      (threshold_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (threshold_clock)
+  );
+
+  always @(posedge threshold_clock) begin
+    if (!rst_n) begin
+      threshold <= 14'd512;
+    end else if (threshold_write) begin
+      threshold <= in_data[13:0];
     end
   end
 
@@ -123,11 +137,33 @@ module pba_command_interface (
     end
   end
 
-  always @(posedge clk) begin
-    if (pass & !skid_write) begin
+  wire skid_write0 = pass & !skid_write;
+  wire skid_write1 = pass & skid_write;
+  wire skid_clock0;
+  wire skid_clock1;
+
+  pba_clock_gate u_skid_gate0 (
+    .clk         (clk),
+    .enable      (skid_write0),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock0)
+  );
+
+  pba_clock_gate u_skid_gate1 (
+    .clk         (clk),
+    .enable      (skid_write1),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock1)
+  );
+
+  always @(posedge skid_clock0) begin
+    if (skid_write0) begin
       skid_word0 <= in_data;
     end
-    if (pass & skid_write) begin
+  end
+
+  always @(posedge skid_clock1) begin
+    if (skid_write1) begin
       skid_word1 <= in_data;
     end
   end
@@ -142,11 +178,30 @@ module pba_command_interface (
   end
 
   // OUTPUT STAGE
-  // cmd_out_ready is one gate from the load enable of the head register.
+  // cmd_out_ready is two gates from the clock gate of the head register. The
+  // data registers load only when a word is offered, so cmd_out_data keeps
+  // the last word sent while cmd_out_valid is low.
   reg        head_valid_q;
   reg [63:0] head_data;
   reg [63:0] second_data;
   wire       head_load = cmd_out_ready | !head_valid_q;
+  wire       head_fill = head_load & (second_valid | load);
+  wire       head_clock;
+  wire       second_clock;
+
+  pba_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_fill),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  pba_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -156,8 +211,8 @@ module pba_command_interface (
     end
   end
 
-  always @(posedge clk) begin
-    if (head_load) begin
+  always @(posedge head_clock) begin
+    if (head_fill) begin
       head_data <= second_valid ? second_data : head_word;
     end
   end
@@ -170,8 +225,9 @@ module pba_command_interface (
     end
   end
 
-  always @(posedge clk) begin
-    if (!second_valid) begin
+  // load is only high while second_valid is low
+  always @(posedge second_clock) begin
+    if (load) begin
       second_data <= head_word;
     end
   end

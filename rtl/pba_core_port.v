@@ -145,11 +145,33 @@ module pba_core_port #(
 
   // Every accepted word is written at the write pointer, which only moves
   // when the word stays, so the write does not wait for the dispatch.
-  always @(posedge clk) begin
-    if (accepted & !skid_write) begin
+  wire skid_write0 = accepted & !skid_write;
+  wire skid_write1 = accepted & skid_write;
+  wire skid_clock0;
+  wire skid_clock1;
+
+  pba_clock_gate u_skid_gate0 (
+    .clk         (clk),
+    .enable      (skid_write0),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock0)
+  );
+
+  pba_clock_gate u_skid_gate1 (
+    .clk         (clk),
+    .enable      (skid_write1),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock1)
+  );
+
+  always @(posedge skid_clock0) begin
+    if (skid_write0) begin
       skid_word0 <= in_entry;
     end
-    if (accepted & skid_write) begin
+  end
+
+  always @(posedge skid_clock1) begin
+    if (skid_write1) begin
       skid_word1 <= in_entry;
     end
   end
@@ -174,7 +196,16 @@ module pba_core_port #(
     end
   end
 
-  always @(posedge clk) begin
+  wire push_clock;
+
+  pba_clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (dispatch_delta),
+    .test_enable (scan_en),
+    .gated_clk   (push_clock)
+  );
+
+  always @(posedge push_clock) begin
     if (dispatch_delta) begin
       delta_push_page <= head_word[25:13];
       delta_push_value <= (head_opcode == 2'd1) ? 8'hff : head_word[33:26];  // RELEASE is -1
@@ -230,12 +261,22 @@ module pba_core_port #(
   reg  [3:0]  alloc_front;
   wire [1:0]  alloc_read_after = alloc_read + 2'd1;
   wire [3:0]  alloc_second = alloc_entry[alloc_read_after][11:8];
+  wire        front_shift = alloc_pop & (alloc_count > 3'd1);
+  wire        front_fill = dispatch_alloc & ((alloc_count == 3'd0) | (alloc_pop & (alloc_count == 3'd1)));
+  wire        front_clock;
 
-  always @(posedge clk) begin
-    if (alloc_pop & (alloc_count > 3'd1)) begin
+  pba_clock_gate u_front_gate (
+    .clk         (clk),
+    .enable      (front_shift | front_fill),
+    .test_enable (scan_en),
+    .gated_clk   (front_clock)
+  );
+
+  always @(posedge front_clock) begin
+    if (front_shift) begin
       alloc_front <= alloc_second;
     end
-    if (dispatch_alloc & ((alloc_count == 3'd0) | (alloc_pop & (alloc_count == 3'd1)))) begin
+    if (front_fill) begin
       alloc_front <= alloc_entry_in[11:8];
     end
   end
@@ -268,22 +309,57 @@ module pba_core_port #(
     end
   end
 
-  always @(posedge clk) begin
+  wire [3:0] done_write;
+  wire [3:0] done_enable;
+  wire [3:0] done_clock;
+
+  assign done_write[0] = done_take & (done_place == 3'd0);
+  assign done_write[1] = done_take & (done_place == 3'd1);
+  assign done_write[2] = done_take & (done_place == 3'd2);
+  assign done_write[3] = done_take & (done_place == 3'd3);
+  assign done_enable = done_write | {1'b0, {3{done_pop}}};  // the last word does not shift
+
+  genvar d;
+  generate
+    for (d = 0; d < 4; d = d + 1) begin : done_slot
+      pba_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (done_enable[d]),
+        .test_enable (scan_en),
+        .gated_clk   (done_clock[d])
+      );
+    end
+  endgenerate
+
+  always @(posedge done_clock[0]) begin
     if (done_pop) begin
       done_word0 <= done_word1;
-      done_word1 <= done_word2;
-      done_word2 <= done_word3;
     end
-    if (done_take & (done_place == 3'd0)) begin
+    if (done_write[0]) begin
       done_word0 <= done_in;
     end
-    if (done_take & (done_place == 3'd1)) begin
+  end
+
+  always @(posedge done_clock[1]) begin
+    if (done_pop) begin
+      done_word1 <= done_word2;
+    end
+    if (done_write[1]) begin
       done_word1 <= done_in;
     end
-    if (done_take & (done_place == 3'd2)) begin
+  end
+
+  always @(posedge done_clock[2]) begin
+    if (done_pop) begin
+      done_word2 <= done_word3;
+    end
+    if (done_write[2]) begin
       done_word2 <= done_in;
     end
-    if (done_take & (done_place == 3'd3)) begin
+  end
+
+  always @(posedge done_clock[3]) begin
+    if (done_write[3]) begin
       done_word3 <= done_in;
     end
   end
@@ -302,16 +378,29 @@ module pba_core_port #(
   reg  [16:0] headroom;
   reg         rebuild;
   wire        quota_hit = headroom[16] | ((headroom[15:3] == 13'd0) & (headroom[2:0] < alloc_pages));
+  wire        quota_write = config_valid & (config_register == 2'd2) & (config_core == CORE_INDEX);
+  wire        quota_clock;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      quota <= 16'hffff;
       rebuild <= 1'b0;
     end else begin
-      rebuild <= config_valid & (config_register == 2'd2) & (config_core == CORE_INDEX);
-      if (config_valid & (config_register == 2'd2) & (config_core == CORE_INDEX)) begin
-        quota <= config_value;
-      end
+      rebuild <= quota_write;
+    end
+  end
+
+  pba_clock_gate u_quota_gate (
+    .clk         (clk),
+    .enable      (quota_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (quota_clock)
+  );
+
+  always @(posedge quota_clock) begin
+    if (!rst_n) begin
+      quota <= 16'hffff;
+    end else if (quota_write) begin
+      quota <= config_value;
     end
   end
 
@@ -373,8 +462,18 @@ module pba_core_port #(
   wire [8:0]  delta_room_high = delta_room_up ? room_high_up : delta_room_down ? room_high_down : room_high;
   wire [16:0] headroom_after_delta = delta_below ? quota_wide : delta_above ? headroom_at_top : {delta_room_high, delta_room_low[7:0]};
   wire        done_ok = pick_done & (done_status == 2'd0);
+  wire        count_clock;
 
-  always @(posedge clk) begin
+  // Opened on every response, which covers a grant and an OK delta response
+  // with less logic in front of the gate.
+  pba_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (rebuild | load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always @(posedge count_clock) begin
     if (!rst_n) begin
       held_count <= 16'd0;
       headroom <= 17'h0ffff;
@@ -390,11 +489,30 @@ module pba_core_port #(
   end
 
   // OUTPUT STAGE
-  // rsp_ready is one gate from the load enable of the head register.
+  // rsp_ready is two gates from the clock gate of the head register. The data
+  // registers load only when a word is offered, so rsp_data keeps the last
+  // word sent while rsp_valid is low.
   reg        head_valid_q;
   reg [63:0] head_data;
   reg [63:0] second_data;
   wire       head_load = rsp_ready | !head_valid_q;
+  wire       head_fill = head_load & (second_valid | load);
+  wire       head_clock;
+  wire       second_clock;
+
+  pba_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_fill),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  pba_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -404,8 +522,8 @@ module pba_core_port #(
     end
   end
 
-  always @(posedge clk) begin
-    if (head_load) begin
+  always @(posedge head_clock) begin
+    if (head_fill) begin
       head_data <= second_valid ? second_data : response;
     end
   end
@@ -418,8 +536,9 @@ module pba_core_port #(
     end
   end
 
-  always @(posedge clk) begin
-    if (!second_valid) begin
+  // load is only high while second_valid is low
+  always @(posedge second_clock) begin
+    if (load) begin
       second_data <= response;
     end
   end

@@ -62,6 +62,7 @@ module pba_delta_buffer (
   integer b;
 
   // ENTRY STATE
+  // Every entry writes its own bits of these on its own gated clock.
   reg [15:0] entry_valid;
   reg [15:0] entry_sent;       // handed to the merge unit
   reg [15:0] entry_applied;    // count written
@@ -218,71 +219,18 @@ module pba_delta_buffer (
     end
   end
 
-  // ENTRY STATE UPDATE
-  // The mark arrives one cycle after drain_mark and also catches the delta
-  // pushed in that cycle, which gives the core port one cycle of slack.
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      entry_valid <= 16'd0;
-      entry_sent <= 16'd0;
-      entry_applied <= 16'd0;
-      entry_done <= 16'd0;
-      entry_error <= 16'd0;
-      entry_presented <= 16'd0;
-      entry_marked <= 16'd0;
-      entry_blocked <= 16'd0;
-      entry_chained <= 16'd0;
-    end else begin
-      for (i = 0; i < 16; i = i + 1) begin
-        if (push_onehot[i]) begin
-          entry_valid[i] <= 1'b1;
-          entry_sent[i] <= 1'b0;
-          entry_applied[i] <= 1'b0;
-          entry_done[i] <= 1'b0;
-          entry_error[i] <= 1'b0;
-          entry_presented[i] <= 1'b0;
-          entry_marked[i] <= mark_now;
-          entry_blocked[i] <= push_blocked;
-          entry_chained[i] <= 1'b0;
-        end else begin
-          if (release_onehot[i])
-            entry_valid[i] <= 1'b0;
-          if (pick_valid & pick_onehot[i])
-            entry_sent[i] <= 1'b1;
-          if (applied_hit[i])
-            entry_applied[i] <= 1'b1;
-          if (applied_final[i] | answer_hit[i])
-            entry_done[i] <= 1'b1;
-          if (applied_final[i] | answer_hit[i])
-            entry_error[i] <= applied_error[i] | answer_error[i];
-          if (response_load & response_onehot[i])
-            entry_presented[i] <= 1'b1;
-          if (mark_now & entry_valid[i])
-            entry_marked[i] <= 1'b1;
-          if (predecessor_sent[i])
-            entry_blocked[i] <= 1'b0;
-          if (push_fire & same_page[i])
-            entry_chained[i] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always @(posedge clk) begin
-    for (i = 0; i < 16; i = i + 1) begin
-      if (push_onehot[i])
-        entry_predecessor[i] <= push_predecessor;
-    end
-  end
-
-  // ENTRY DATA
+  // ENTRY STATE AND DATA
   genvar entry;
   generate
     for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
       wire       entry_clock;
+      wire       state_clock;
       reg [12:0] page;
       reg [7:0]  value;
       reg [7:0]  tag;
+
+      // Every condition that can change one of the entry's flags
+      wire state_load = ~rst_n | push_onehot[entry] | release_onehot[entry] | pick_onehot[entry] | applied_hit[entry] | answer_hit[entry] | (response_load & response_onehot[entry]) | (mark_now & entry_valid[entry]) | (predecessor_sent[entry] & entry_blocked[entry]) | (push_fire & same_page[entry]);
 
       pba_clock_gate u_gate (
         .clk         (clk),
@@ -291,10 +239,63 @@ module pba_delta_buffer (
         .gated_clk   (entry_clock)
       );
 
+      pba_clock_gate u_state_gate (
+        .clk         (clk),
+        .enable      (state_load),
+        .test_enable (scan_en),
+        .gated_clk   (state_clock)
+      );
+
+      // The mark arrives one cycle after drain_mark and also catches the delta
+      // pushed in that cycle, which gives the core port one cycle of slack.
+      always @(posedge state_clock) begin
+        if (!rst_n) begin
+          entry_valid[entry] <= 1'b0;
+          entry_sent[entry] <= 1'b0;
+          entry_applied[entry] <= 1'b0;
+          entry_done[entry] <= 1'b0;
+          entry_error[entry] <= 1'b0;
+          entry_presented[entry] <= 1'b0;
+          entry_marked[entry] <= 1'b0;
+          entry_blocked[entry] <= 1'b0;
+          entry_chained[entry] <= 1'b0;
+        end else if (push_onehot[entry]) begin
+          entry_valid[entry] <= 1'b1;
+          entry_sent[entry] <= 1'b0;
+          entry_applied[entry] <= 1'b0;
+          entry_done[entry] <= 1'b0;
+          entry_error[entry] <= 1'b0;
+          entry_presented[entry] <= 1'b0;
+          entry_marked[entry] <= mark_now;
+          entry_blocked[entry] <= push_blocked;
+          entry_chained[entry] <= 1'b0;
+        end else begin
+          if (release_onehot[entry])
+            entry_valid[entry] <= 1'b0;
+          if (pick_valid & pick_onehot[entry])
+            entry_sent[entry] <= 1'b1;
+          if (applied_hit[entry])
+            entry_applied[entry] <= 1'b1;
+          if (applied_final[entry] | answer_hit[entry])
+            entry_done[entry] <= 1'b1;
+          if (applied_final[entry] | answer_hit[entry])
+            entry_error[entry] <= applied_error[entry] | answer_error[entry];
+          if (response_load & response_onehot[entry])
+            entry_presented[entry] <= 1'b1;
+          if (mark_now & entry_valid[entry])
+            entry_marked[entry] <= 1'b1;
+          if (predecessor_sent[entry])
+            entry_blocked[entry] <= 1'b0;
+          if (push_fire & same_page[entry])
+            entry_chained[entry] <= 1'b1;
+        end
+      end
+
       always @(posedge entry_clock) begin
         page <= push_page;
         value <= push_value;
         tag <= push_tag;
+        entry_predecessor[entry] <= push_predecessor;
       end
 
       assign entry_page[entry] = page;

@@ -2,6 +2,7 @@
 module pba_event_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // CROSSING
   input  wire        event_request,      // from gclk, not yet synchronized
@@ -45,7 +46,16 @@ module pba_event_port (
     end
   end
 
-  always @(posedge clk) begin
+  wire       data_clock;
+
+  pba_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (offer),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always @(posedge data_clock) begin
     if (offer) begin
       data_q <= event_data;
     end

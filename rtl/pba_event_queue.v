@@ -93,7 +93,17 @@ module pba_event_queue (
     end
   end
 
-  always @(posedge clk) begin
+  // OUTPUT WORD
+  wire data_clock;
+
+  pba_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always @(posedge data_clock) begin
     if (pop) begin
       event_data <= entry[read_index];
     end

@@ -203,26 +203,85 @@ module pba_free_list_bank #(
   );
 
   // STATE UPDATE
-  always @(posedge clk) begin
-    if (!rst_n) begin
+  // free_count takes the sum of the next counts in every cycle, so it stays
+  // on the free clock.
+  wire stack_load = ~rst_n | pop_stack | spill;
+  wire count_load = ~rst_n | pop | spill | freed_a_valid | freed_b_valid;
+  wire pop_load = ~rst_n | pop;
+  wire stack_clock;
+  wire count_clock;
+  wire pop_control_clock;
+
+  pba_clock_gate u_stack_gate (
+    .clk         (clk),
+    .enable      (stack_load),
+    .test_enable (scan_en),
+    .gated_clk   (stack_clock)
+  );
+
+  pba_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  pba_clock_gate u_pop_control_gate (
+    .clk         (clk),
+    .enable      (pop_load),
+    .test_enable (scan_en),
+    .gated_clk   (pop_control_clock)
+  );
+
+  always @(posedge stack_clock) begin
+    if (!rst_n)
       stack_words <= 9'd256;
-      stage_count <= 4'd0;
-      free_count <= 11'd1024;
-      core_pointer <= 3'd0;
-      for (c = 0; c < 8; c = c + 1) begin
-        pending[c] <= 4'd0;
-      end
-    end else begin
+    else
       stack_words <= stack_words_next;
+  end
+
+  always @(posedge count_clock) begin
+    if (!rst_n)
+      stage_count <= 4'd0;
+    else
       stage_count <= stage_count_next;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      free_count <= 11'd1024;
+    else
       free_count <= {stack_words_next, 2'b00} + {7'd0, stage_count_next};
-      if (pop)
-        core_pointer <= grant_core + 3'd1;
-      for (c = 0; c < 8; c = c + 1) begin
-        pending[c] <= pending[c] + {3'd0, refill_req[c]} - {3'd0, grant[c]};
+  end
+
+  always @(posedge pop_control_clock) begin
+    if (!rst_n)
+      core_pointer <= 3'd0;
+    else if (pop)
+      core_pointer <= grant_core + 3'd1;
+  end
+
+  // PENDING REQUESTS
+  genvar requester;
+  generate
+    for (requester = 0; requester < 8; requester = requester + 1) begin : g_pending
+      wire pending_clock;
+
+      pba_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (~rst_n | refill_req[requester] | waiting[requester]),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clock)
+      );
+
+      always @(posedge pending_clock) begin
+        if (!rst_n)
+          pending[requester] <= 4'd0;
+        else
+          pending[requester] <= pending[requester] + {3'd0, refill_req[requester]} - {3'd0, grant[requester]};
       end
     end
-  end
+  endgenerate
 
   // POP STAGE
   reg        pop_valid;
@@ -240,18 +299,21 @@ module pba_free_list_bank #(
   );
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pop_valid <= 1'b0;
+    else
+      pop_valid <= pop;
+  end
+
+  always @(posedge pop_control_clock) begin
+    if (!rst_n) begin
       pop_core <= 3'd0;
       pop_size <= 3'd0;
       pop_from_stack <= 1'b0;
-    end else begin
-      pop_valid <= pop;
-      if (pop) begin
-        pop_core <= grant_core;
-        pop_size <= pop_count;
-        pop_from_stack <= pop_stack;
-      end
+    end else if (pop) begin
+      pop_core <= grant_core;
+      pop_size <= pop_count;
+      pop_from_stack <= pop_stack;
     end
   end
 
@@ -269,6 +331,7 @@ module pba_free_list_bank #(
   end
 
   wire response_clock;
+  wire response_control_clock;
 
   pba_clock_gate u_response_gate (
     .clk         (clk),
@@ -277,17 +340,27 @@ module pba_free_list_bank #(
     .gated_clk   (response_clock)
   );
 
+  pba_clock_gate u_response_control_gate (
+    .clk         (clk),
+    .enable      (~rst_n | pop_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_control_clock)
+  );
+
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       refill_rsp_valid <= 1'b0;
+    else
+      refill_rsp_valid <= pop_valid;
+  end
+
+  always @(posedge response_control_clock) begin
+    if (!rst_n) begin
       refill_rsp_core <= 3'd0;
       refill_rsp_count <= 3'd0;
-    end else begin
-      refill_rsp_valid <= pop_valid;
-      if (pop_valid) begin
-        refill_rsp_core <= pop_core;
-        refill_rsp_count <= pop_size;
-      end
+    end else if (pop_valid) begin
+      refill_rsp_core <= pop_core;
+      refill_rsp_count <= pop_size;
     end
   end
 

@@ -43,22 +43,35 @@ module pba_grant_cache #(
   reg [2:0] home_bank;
   reg       init_q;
   reg       held_q;
+  wire      level_write = config_valid & (config_register == 2'd1);
+  wire      level_clock;
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      refill_level <= DEPTH_VALUE;
       home_bank <= CORE_INDEX;
       init_q <= 1'b0;
       held_q <= 1'b0;
     end else begin
       init_q <= init_done;
       held_q <= held;
-      if (config_valid & (config_register == 2'd1)) begin
-        refill_level <= (config_value < 6'd4) ? 6'd4 : (config_value > DEPTH_VALUE) ? DEPTH_VALUE : config_value;
-      end
       if (config_valid & (config_register == 2'd3) & (config_core == CORE_INDEX)) begin
         home_bank <= config_value[2:0];
       end
+    end
+  end
+
+  pba_clock_gate u_level_gate (
+    .clk         (clk),
+    .enable      (level_write | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (level_clock)
+  );
+
+  always @(posedge level_clock) begin
+    if (!rst_n) begin
+      refill_level <= DEPTH_VALUE;
+    end else if (level_write) begin
+      refill_level <= (config_value < 6'd4) ? 6'd4 : (config_value > DEPTH_VALUE) ? DEPTH_VALUE : config_value;
     end
   end
 
@@ -81,19 +94,59 @@ module pba_grant_cache #(
   wire [2:0]        read_sum = {1'b0, read_offset} + grant_count;
   wire [2:0]        fill_added = fill_valid ? fill_count : 3'd0;
   wire [2:0]        write_sum = {1'b0, write_offset} + fill_added;
+  wire              granting = (grant_count != 3'd0);
+  wire              fill_writes = fill_valid & (fill_count != 3'd0);
+  wire              read_clock;
+  wire              write_clock;
+  wire              occupancy_clock;
 
-  always @(posedge clk) begin
+  // The grant count arrives late from the core port's response select, so
+  // the read, occupancy and refill gates have the shortest enable slack.
+  pba_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (granting | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  pba_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fill_writes | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (write_clock)
+  );
+
+  pba_clock_gate u_occupancy_gate (
+    .clk         (clk),
+    .enable      (granting | fill_writes | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (occupancy_clock)
+  );
+
+  always @(posedge read_clock) begin
     if (!rst_n) begin
       read_group <= {{(GROUPS-1){1'b0}}, 1'b1};
       read_offset <= 2'd0;
-      write_group <= {{(GROUPS-1){1'b0}}, 1'b1};
-      write_offset <= 2'd0;
-      occupancy <= 6'd0;
     end else begin
       read_group <= read_sum[2] ? read_group_after : read_group;
       read_offset <= read_sum[1:0];
+    end
+  end
+
+  always @(posedge write_clock) begin
+    if (!rst_n) begin
+      write_group <= {{(GROUPS-1){1'b0}}, 1'b1};
+      write_offset <= 2'd0;
+    end else begin
       write_group <= write_sum[2] ? write_group_after : write_group;
       write_offset <= write_sum[1:0];
+    end
+  end
+
+  always @(posedge occupancy_clock) begin
+    if (!rst_n) begin
+      occupancy <= 6'd0;
+    end else begin
       occupancy <= occupancy - {3'd0, grant_count} + {3'd0, fill_added};
     end
   end
@@ -105,7 +158,6 @@ module pba_grant_cache #(
   wire [103:0] fill_twice = {fill_pages, fill_pages};
   wire [2:0]   fill_shift = 3'd4 - {1'b0, write_offset};
   wire [51:0]  fill_rotated = fill_twice[fill_shift * 13 +: 52];
-  wire         fill_writes = fill_valid & (fill_count != 3'd0);
   wire [3:0]   at_or_after = 4'b1111 << write_offset;
   wire [51:0]  group_word [0:GROUPS-1];
 
@@ -175,7 +227,16 @@ module pba_grant_cache #(
   wire       same_bank = (refills == 4'd0) | (target == active_bank);
   wire       issue = init_q & !held_q & room & target_open & same_bank;
 
-  always @(posedge clk) begin
+  wire       refill_clock;
+
+  pba_clock_gate u_refill_gate (
+    .clk         (clk),
+    .enable      (issue | fill_valid | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (refill_clock)
+  );
+
+  always @(posedge refill_clock) begin
     if (!rst_n) begin
       refills <= 4'd0;
       active_bank <= CORE_INDEX;

@@ -2,6 +2,7 @@
 module pba_init_sequencer (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   output reg        init_write,
   output reg  [7:0] init_address,
   output reg        init_ending,   // two cycles ahead of init_done
@@ -16,17 +17,29 @@ module pba_init_sequencer (
   localparam [8:0] LAST_STEP = 9'd257;
 
   reg [8:0] step;
+  wire      step_clock;
+
+  pba_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (~rst_n | ~init_done),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always @(posedge step_clock) begin
+    if (!rst_n)
+      step <= 9'd0;
+    else if (!init_done)
+      step <= step + 9'd1;
+  end
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      step <= 9'd0;
       init_write <= 1'b0;
       init_address <= 8'd0;
       init_ending <= 1'b0;
       init_done <= 1'b0;
     end else begin
-      if (!init_done)
-        step <= step + 9'd1;
       init_write <= ~step[8];
       init_address <= step[7:0];
       if (step == ENDING_STEP)

@@ -2,6 +2,7 @@
 module pba_low_water (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // POOL
   input  wire        init_done,
@@ -74,13 +75,15 @@ module pba_low_water (
   wire [7:0] acked_next = acked | ack_q;
   wire [7:0] flushed_next = flushed | flushed_q;
   wire       low = (sum < threshold);
+  wire       acked_clear = (state == STATE_IDLE) & low;
+  wire       acked_load = (state == STATE_COLLECT);
+  wire       flushed_clear = acked_load & (acked_next == 8'hff);
+  wire       flushed_load = (state == STATE_FLUSH);
 
   always @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_INIT;
       settle <= 2'd3;
-      acked <= 8'd0;
-      flushed <= 8'd0;
       round_open <= 1'b0;
       flush_pulse <= 1'b0;
       drain_mark <= 1'b0;
@@ -106,20 +109,16 @@ module pba_low_water (
             event_push <= 1'b1;
             event_type <= EVENT_LOW_WATER;
             round_open <= 1'b1;
-            acked <= 8'd0;
             state <= STATE_COLLECT;
           end
         end
         STATE_COLLECT: begin
-          acked <= acked_next;
           if (acked_next == 8'hff) begin
             flush_pulse <= 1'b1;
-            flushed <= 8'd0;
             state <= STATE_FLUSH;
           end
         end
         STATE_FLUSH: begin
-          flushed <= flushed_next;
           if (flushed_next == 8'hff) begin
             drain_mark <= 1'b1;
             settle <= 2'd3;
@@ -144,6 +143,46 @@ module pba_low_water (
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // ACKNOWLEDGE AND FLUSH FLAGS
+  // The clear of acked waits for the threshold compare, which makes its gate
+  // enable the latest in the unit.
+  wire acked_clock;
+  wire flushed_clock;
+
+  pba_clock_gate u_acked_gate (
+    .clk         (clk),
+    .enable      (acked_clear | acked_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (acked_clock)
+  );
+
+  always @(posedge acked_clock) begin
+    if (!rst_n) begin
+      acked <= 8'd0;
+    end else if (acked_clear) begin
+      acked <= 8'd0;
+    end else if (acked_load) begin
+      acked <= acked_next;
+    end
+  end
+
+  pba_clock_gate u_flushed_gate (
+    .clk         (clk),
+    .enable      (flushed_clear | flushed_load | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (flushed_clock)
+  );
+
+  always @(posedge flushed_clock) begin
+    if (!rst_n) begin
+      flushed <= 8'd0;
+    end else if (flushed_clear) begin
+      flushed <= 8'd0;
+    end else if (flushed_load) begin
+      flushed <= flushed_next;
     end
   end
 

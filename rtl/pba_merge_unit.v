@@ -74,8 +74,8 @@ module pba_merge_unit (
   // QUEUE ARBITERS
   // Each queue with room takes one delta a cycle, round robin over the cores.
   reg [2:0] queue_count [0:3];
-  reg [1:0] queue_write_pointer [0:3];
   reg [1:0] queue_read_pointer [0:3];
+  reg [1:0] queue_write_pointer [0:3];
   reg [2:0] core_pointer [0:3];
 
   reg [7:0]            request [0:3];
@@ -192,21 +192,38 @@ module pba_merge_unit (
     if (!rst_n) begin
       for (b = 0; b < 4; b = b + 1) begin
         queue_count[b] <= 3'd0;
-        queue_write_pointer[b] <= 2'd0;
         queue_read_pointer[b] <= 2'd0;
-        core_pointer[b] <= 3'd0;
       end
     end else begin
       for (b = 0; b < 4; b = b + 1) begin
         queue_count[b] <= queue_count[b] + {2'd0, take[b]} - {2'd0, queue_pop[b]};
-        if (take[b])
-          queue_write_pointer[b] <= queue_write_pointer[b] + 2'd1;
         if (queue_pop[b])
           queue_read_pointer[b] <= queue_read_pointer[b] + 2'd1;
-        if (take[b])
-          core_pointer[b] <= take_core[b] + 3'd1;
       end
     end
   end
+
+  generate
+    for (queue = 0; queue < 4; queue = queue + 1) begin : g_take
+      wire take_clock;
+
+      pba_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (~rst_n | take[queue]),
+        .test_enable (scan_en),
+        .gated_clk   (take_clock)
+      );
+
+      always @(posedge take_clock) begin
+        if (!rst_n) begin
+          queue_write_pointer[queue] <= 2'd0;
+          core_pointer[queue] <= 3'd0;
+        end else if (take[queue]) begin
+          queue_write_pointer[queue] <= queue_write_pointer[queue] + 2'd1;
+          core_pointer[queue] <= take_core[queue] + 3'd1;
+        end
+      end
+    end
+  endgenerate
 
 endmodule

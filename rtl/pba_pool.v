@@ -36,6 +36,7 @@ module pba_pool (
   pba_init_sequencer u_init (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .init_write   (init_write),
     .init_address (init_address),
     .init_ending  (init_ending),
