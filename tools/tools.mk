@@ -72,8 +72,10 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/pba.v
 	    grep 'Verdict' $(EQUIV_DIR)/eqcheck.out || tail -20 $(EQUIV_DIR)/eqcheck.out; exit $$status
 
 # EQUIVALENCE WITH RELEASE 1.0
-# The synthesized netlist is compared with the RTL of release 1.0, with every
-# clock gate taken as the enable of its registers. The output buffers now load
+# The synthesized netlist is compared with the RTL of release 1.0. Registers
+# are not paired one to one, so the checker follows each clock gate as the
+# cell it is, and it refuses clock_gates: as_enables as a key that changes
+# nothing in such a job. The output buffers now load
 # only when a word is offered, so a data output may differ while its valid is
 # low: both sides sit in a wrapper that shows each data output as zero then.
 # The netlist equals the current RTL by the comparison above, so a pass here
