@@ -139,6 +139,7 @@ def main():
     parser.add_argument("--clocks", default="gclk eclk")
     parser.add_argument("--reset-flops", required=True, help="regex of the reset synchronizers' last stages")
     parser.add_argument("--reasons", required=True, help="pattern and reason for each ungated group that holds")
+    parser.add_argument("--min-share", type=float, default=0.0, help="least share of flops behind a gate, in percent")
     parser.add_argument("--report")
     options = parser.parse_args()
     clocks = options.clocks.split()
@@ -219,10 +220,12 @@ def main():
 
     # UNGATED GROUPS THAT HOLD
     # A flop whose own output comes back to its D holds its value under some
-    # condition, so it could take a gate. The gates' enables carry no reset,
-    # so a group with a synchronous reset has its reason. Every other group
-    # needs one in the reasons file.
+    # condition, so it could take a gate. A gate's enable can carry a reset,
+    # so every such group needs a reason in the reasons file, reset or not.
     misses = []
+    share = 100.0 * sum(gated.values()) / total
+    if share < options.min_share:
+        misses.append("%.1f%% of flops are gated, under the least share of %.1f%%" % (share, options.min_share))
     lines += ["", "ungated groups that hold their value through their D logic",
               "group                                                        clock   flops  holding  reason"]
     for (group, clock), counts in sorted(groups.items()):
@@ -232,8 +235,6 @@ def main():
         if match:
             match[3] += 1
             text = match[2]
-        elif counts["reset"] == counts["holding"]:
-            text = "synchronous reset"
         else:
             text = "-"
             misses.append("%s holds through its D logic, is not gated and has no reason" % group)
