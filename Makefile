@@ -148,7 +148,8 @@ check-clock: $(CLOCK_CHECK_DEF)
 # block's own checks all run, and the target fails if any of them fails. The
 # hand-off views are written first, since sign-off compares the committed
 # abstract with the one just built.
-OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins check-vt rc-check clock-gating equiv-final
+OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins check-vt rc-check clock-gating gate-enables \
+    equiv-final equiv-base
 SIGNOFF_FLAGS ?= --record -j 12
 
 signoff:

@@ -19,6 +19,7 @@ check-vt: $(VT_CHECK_DEF)
 # The share of flops behind a gate in the final netlist, and a reason for each
 # ungated group that holds its value.
 .PHONY: clock-gating
+CLOCK_GATING_MIN_SHARE = 70
 CLOCK_GATING_NETLIST ?= $(RESULTS_DIR)/6_final.v
 CLOCK_GATING_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
     $(sort $(wildcard tb/models/*.v))
@@ -26,10 +27,25 @@ CLOCK_GATING_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/std
 clock-gating: $(CLOCK_GATING_NETLIST) scripts/clock_gating.py scripts/clock_gating_reasons.txt
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	@python3 scripts/clock_gating.py $(CLOCK_GATING_NETLIST) --models $(CLOCK_GATING_MODELS) \
-	    --reset-flops '^u_[ge]clk_reset[.]stage2' --reasons scripts/clock_gating_reasons.txt \
+	    --reset-flops '^u_[ge]clk_reset[.]stage2' --reasons scripts/clock_gating_reasons.txt --min-share $(CLOCK_GATING_MIN_SHARE) \
 	    --report $(REPORTS_DIR)/clock_gating.txt > $(LOG_DIR)/clock_gating.log 2>&1; status=$$?; \
 	sed -n '3,7p' $(LOG_DIR)/clock_gating.log; grep -E 'ungated flops|^MISS|^clock_gating' $(LOG_DIR)/clock_gating.log; \
 	exit $$status
+
+# CLOCK GATE ENABLES
+# Setup into every gate's enable at the placement, tree and final checkpoints,
+# worst first by the group that the gate serves.
+.PHONY: gate-enables
+gate-enables: $(RESULTS_DIR)/6_final.rcx.spef
+	@mkdir -p $(LOG_DIR)
+	@status=0; \
+	GATE_STAGE=3_place GATE_MARGIN=$(SETUP_SLACK_MARGIN) $(call pnr_stage,gate_enables_place,scripts/gate_enables.tcl) > /dev/null || status=1; \
+	GATE_STAGE=4_cts GATE_MARGIN=$(CTS_SETUP_SLACK_MARGIN) $(call pnr_stage,gate_enables_cts,scripts/gate_enables.tcl) > /dev/null || status=1; \
+	GATE_STAGE=6_final GATE_MARGIN=$(ROUTE_SETUP_SLACK_MARGIN) GATE_SPEF=$(RESULTS_DIR)/6_final.rcx.spef \
+	    $(call pnr_stage,gate_enables_final,scripts/gate_enables.tcl) > /dev/null || status=1; \
+	for stage in 3_place 4_cts 6_final; do head -n 4 $(REPORTS_DIR)/gate_enables_$$stage.txt || status=1; done; \
+	grep -h '^MISS' $(REPORTS_DIR)/gate_enables_*.txt; \
+	echo "gate-enables: $$( [ $$status = 0 ] && echo PASS || echo FAIL )"; exit $$status
 
 # HOLD PATHS
 # Hold at the fast corner is sorted by path kind on the tree stage's state
