@@ -91,6 +91,60 @@ check-gate-faults:
 	$(if $(SCAN_ORDER),,echo "scan-swap: not run, no stitch list given";) \
 	echo "check-gate-faults: $$caught caught, $$missed missed"; [ $$missed = 0 ]
 
+# IDLE POWER
+# After reset and init the bench holds every port idle for 2,000 gclk cycles,
+# and the simulator writes the activity of that window alone as SAIF. The power
+# is then read at the typical corner on the final layout and its parasitics.
+# The cell models are wrapped in a copy under IDLE_DIR, because the simulator
+# writes no activity for the pins of a module built of primitives alone. The
+# registers that no reset reaches start from a random value (seed 1), not
+# unknown, and the nets still unknown in the window are counted in the summary.
+# The simulator escapes every special character of an instance name in the
+# SAIF, and OpenROAD finds an instance only when the brackets alone are
+# escaped, so the other escapes are taken out.
+IDLE_DEF ?= $(RESULTS_DIR)/6_final.def
+IDLE_SPEF ?= $(RESULTS_DIR)/6_final.rcx.spef
+IDLE_SDC ?= constraints/pba_func.sdc
+IDLE_DIR ?= build/idle
+IDLE_FROM_PS = 500000
+IDLE_POWER_TIMEOUT ?= 1800
+IDLE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(family)_$(vt)_TT_nldm_*.lib*))) \
+  $(filter %/$(SRAM_MASTER).lib,$(LIB_TT))
+IDLE_POPPY = timeout $(GATE_TIMEOUT) poppy sim -nospecify --timescale 1ns/1ps --seed 1 --threads 4 --build-threads 4 \
+  --cache $(IDLE_DIR)/cache +incdir+tb/gate -initreg random:1
+
+.PHONY: idle-power
+
+idle-power:
+	@start=$$(date +%s); dir=$(IDLE_DIR); rm -rf $$dir; mkdir -p $$dir; \
+	[ -n "$(GATE_CELL_MODELS)" ] || { echo "no cell models" > $$dir/netlist.log; \
+	    $(call gate_fail,idle-power,$$dir/netlist.log,.,no cell models under $(FLOW_HOME)); }; \
+	[ $(words $(IDLE_LIBS)) = 16 ] || { echo "Liberty: $(IDLE_LIBS)" > $$dir/netlist.log; \
+	    $(call gate_fail,idle-power,$$dir/netlist.log,.,$(words $(IDLE_LIBS)) of 16 TT Liberty files found); }; \
+	$(GATE_NETLIST) --aliases $$dir/cells.v > $$dir/netlist.log 2>&1 \
+	    || $(call gate_fail,idle-power,$$dir/netlist.log,^(MISS|gate_netlist),netlist not read); \
+	python3 scripts/activity_models.py $(GATE_CELL_MODELS) --out $$dir/models >> $$dir/netlist.log 2>&1 \
+	    || $(call gate_fail,idle-power,$$dir/netlist.log,^(MISS|activity_models),cell models not wrapped); \
+	printf '%s\n' $$dir/models/*.v $(sort $(wildcard tb/models/*.v)) $$dir/cells.v $(NETLIST_FINAL) tb/gate/idle_tb.sv \
+	    > $$dir/files.f; \
+	$(IDLE_POPPY) -f $$dir/files.f --top idle_tb +define+IDLE_FROM_PS=$(IDLE_FROM_PS) \
+	    --activity $$dir/sim.saif --activity-scope idle_tb.dut --activity-from $(IDLE_FROM_PS) > $$dir/sim.log 2>&1; \
+	status=$$?; \
+	if [ $$status != 0 ] || ! tail -n 1 $$dir/sim.log | grep -q '^IDLE PASS'; then \
+	    $(call gate_fail,idle-power,$$dir/sim.log,INIT|BUSY|ERROR|error|FAIL,simulator exit $$status); fi; \
+	sed -E '/^\(INSTANCE /s/\\([^][])/\1/g' $$dir/sim.saif > $$dir/idle.saif; \
+	unknown=$$(grep -c '(TX [1-9]' $$dir/idle.saif); \
+	POWER_LIBS="$(IDLE_LIBS)" POWER_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" POWER_DEF=$(IDLE_DEF) \
+	POWER_SPEF=$(IDLE_SPEF) POWER_SDC="$(IDLE_SDC)" POWER_ACTIVITY=$$dir/idle.saif POWER_SCOPE=idle_tb/dut \
+	    timeout $(IDLE_POWER_TIMEOUT) openroad -no_splash -exit -threads 1 scripts/idle_power.tcl > $$dir/power.log 2>&1; \
+	status=$$?; \
+	if [ $$status != 0 ] || ! grep -q '^IDLE POWER DONE' $$dir/power.log; then \
+	    $(call gate_fail,idle-power,$$dir/power.log,MISS|ERROR|Error,power script exit $$status); fi; \
+	grep '^POWER\|^annotated' $$dir/power.log; \
+	echo "idle-power: PASS, $$(sed -n 's/^IDLE POWER DONE: //p' $$dir/power.log), $$unknown nets partly unknown in the window" \
+	    "($$(( $$(date +%s) - start )) s, $(NETLIST_FINAL), $(IDLE_SPEF))"
+
 # An including makefile keeps its own default goal.
 .DEFAULT_GOAL := $(GATE_GOAL)
 
