@@ -81,11 +81,12 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_DIR)/pba.v
 # The netlist equals the current RTL by the comparison above, so a pass here
 # says that the current RTL acts as release 1.0 at every port.
 EQUIV_BASE ?= 4757ae8
+EQUIV_BASE_NETLIST ?= $(SYNTH_DIR)/pba.v
 EQUIV_BASE_DIR = $(realpath build)/equiv/base
 EQUIV_AND_CELL = AND2x2_ASAP7_75t_R
 
 .PHONY: equiv-base
-equiv-base: $(SYNTH_DIR)/pba.v scripts/equiv_wrapper.py tools/eqcheck/job_base.yaml
+equiv-base: $(EQUIV_BASE_NETLIST) scripts/equiv_wrapper.py tools/eqcheck/job_base.yaml
 	rm -rf $(EQUIV_BASE_DIR)
 	mkdir -p $(EQUIV_BASE_DIR)/in $(EQUIV_BASE_DIR)/base
 	git archive $(EQUIV_BASE) rtl design.json | tar -x -C $(EQUIV_BASE_DIR)/base
@@ -95,11 +96,11 @@ equiv-base: $(SYNTH_DIR)/pba.v scripts/equiv_wrapper.py tools/eqcheck/job_base.y
 	    --findings $(EQUIV_BASE_DIR)/in/ref.findings -o $(EQUIV_BASE_DIR)/in/ref.v \
 	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') $(EQUIV_BASE_DIR)/in/shown.v \
 	    > $(EQUIV_BASE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_BASE_DIR)/ref.log; exit 1; }
-	cat $(SYNTH_DIR)/pba.v $(EQUIV_BASE_DIR)/in/shown.v > $(EQUIV_BASE_DIR)/in/net.v
+	cat $(EQUIV_BASE_NETLIST) $(EQUIV_BASE_DIR)/in/shown.v > $(EQUIV_BASE_DIR)/in/net.v
 	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@TOP@|$(TOP)_shown|' \
 	    tools/eqcheck/job_base.yaml > $(EQUIV_BASE_DIR)/job.yaml
 	cd $(EQUIV_BASE_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	    grep 'Verdict' $(EQUIV_BASE_DIR)/eqcheck.out || tail -20 $(EQUIV_BASE_DIR)/eqcheck.out; \
-	    echo "equiv-base: release 1.0 RTL ($(EQUIV_BASE)) against $(SYNTH_DIR)/pba.v, exit $$status"; exit $$status
+	    echo "equiv-base: release 1.0 RTL ($(EQUIV_BASE)) against $(EQUIV_BASE_NETLIST), exit $$status"; exit $$status
 
 endif
