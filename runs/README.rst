@@ -149,3 +149,22 @@ the command takes only without ``--record``) compares its own.
      - 0
      - 0 (router and sign-off), LVS pass
      - 13,499 um2, 55.0%
+   * - `hold-02 <hold-02.rst>`_
+     - 4757ae8 (release 1.0 build), ECO stage again with the change of
+       6e13566
+     - hold cells sorted by kind, ECO stage
+     - +136.5 after the ECO
+     - 0
+     - +5.6 after the ECO
+     - 0
+     - 0 (router)
+     - 13,464 um2, 54.9%
+   * - `gating-01 <gating-01.rst>`_
+     - RTL of 1f35579, flow and checks of 6df4605, eight threads
+     - routed, GDS, every own check, sign-off run on the same build
+     - +165.7
+     - 0
+     - +4.6
+     - 0
+     - 0 (router)
+     - 13,665 um2, 55.4%
