@@ -154,3 +154,71 @@ Second review
      - A delta-buffer entry stays allocated until its response leaves the
        port, so the banks never wait for a core.
      - ``stall``
+
+Clock-gating review
+-------------------
+
+The clock-gating part of the plan, as rewritten for release 1.1, was read
+against the requirements and the interface note by a reader with no part in
+it, with the RTL at hand and nothing run. No case broke function or reset.
+The cases below held for the plan as first written, and the plan or the
+interface note now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 37 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The output word registers behind a gate are port registers, and an ICG
+       scales between SS and FF unlike a buffer, while ``rsp_valid`` stays on
+       the free clock. The plan did not say that the 30 ps window still holds.
+     - moderate
+     - Gated port registers sit in the same window at SS and FF, measured with
+       the rest.
+     - ``make check-clock`` (run gating-01: worst -17.1 ps at SS, +11.8 ps at
+       FF, on ``head_data``); sign-off's clock check
+   * - The event word crosses into ``data_q`` on a gate's enable once its D
+       mux is gone, and the plan did not say how the crossing is recognized.
+     - moderate
+     - The gate's enable follows from the synchronized request, the qualified
+       scheme of the crossing check.
+     - sign-off's crossing check; ``greset``, ``ereset``
+   * - The power estimate gave every new group the 4.3% open rate of release
+       1.0, where output buffers, quota counters, done words and grant cache
+       pointers open far more often on the workload.
+     - moderate
+     - Each group class has its own open rate in the estimate.
+     - sign-off's power check against the estimate (run record of release
+       1.1)
+   * - The tree saving used the mean power of every sink, trunk included.
+     - minor
+     - Only leaf buffers and their nets are counted, from run signoff-04's
+       instance power.
+     - as above
+   * - The plan said that the equivalence check takes each gate as an enable,
+       which the job does not set, and that a reset of one domain alone acts
+       as before, which a proof with both resets held together cannot show.
+     - minor
+     - The checker reads gates as cells, and one-domain resets are shown by
+       the bench.
+     - ``make equiv-base``; ``greset``, ``ereset``
+   * - The interface note says nothing of data pins while valid is low, which
+       are now unknown after power-up and hold the last word after a reset.
+     - minor
+     - The note states that such data carries no meaning and may be unknown
+       or old.
+     - ``make check-xprop`` (data outputs reported, not judged)
+   * - More, smaller leaves put more scan links across leaves, with no count
+       of the hold cells they take.
+     - minor
+     - The count is given in the plan and the run record.
+     - ``make hold-paths`` (run gating-01: 691 tree-stage cells on chain links,
+       367 in release 1.0); sign-off's hold check in shift mode
+   * - The figures named no commit, and the release 1.0 share appeared as both
+       50.4% and 50.5%.
+     - minor
+     - Commit named; 50.4% of all flops, 50.5% of ``gclk`` flops.
+     - none (document)

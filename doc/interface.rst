@@ -46,6 +46,8 @@ Port                 Dir    Width   Function
 A transfer happens on a rising clock edge where valid and ready are both high.
 Valid, once raised, stays high with its data unchanged until the transfer. The
 design never makes valid wait for ready. Ready may be high without valid.
+While valid is low its data pins carry no meaning: they may be unknown after
+power-up and may hold a word sent before a reset.
 
 Pages and counts
 ----------------

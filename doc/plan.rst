@@ -173,7 +173,9 @@ Sizes
   the nearest, and the planned size is corrected to about 70,000 cells and
   19,300 flops. The grant rate holds at 16 (the bench's workload run), and
   the refill of a cache is sent from its occupancy after the cycle's grants,
-  so an ALLOC of four behind a burst still finds its pages.
+  so an ALLOC of four behind a burst still finds its pages. The clock gates
+  of release 1.1 and their enables add 1,725 cells, so synthesis gives
+  71,735 (run gating-01), still about 70,000.
 
 Outline
   The RTL is frozen at commit 618f365, and the outline with it. The
@@ -183,7 +185,9 @@ Outline
   by 245.700 um. The die adds a margin of 1.08 um (four rows) on each side, so
   it is 165.888 by 247.860 um. The clock tree, repair and hold buffers come on
   top, so the routed block ends above 52%. From here on a change of RTL needs
-  a reason from a report, a review or a failing test.
+  a reason from a report, a review or a failing test. One change has come
+  since: the clock gates of release 1.1 (commit 1f35579), from the
+  clock-gating report of release 1.0. The outline stayed as it was.
 
 Clocks, resets and modes
 ------------------------
@@ -212,8 +216,11 @@ global placement, 15 on ``gclk`` and one on ``eclk``, never mixing clocks and
 never ending on a synchronizer's first stage. Once the clock tree is built
 they are stitched again with the same ports and counts, leaf by leaf, so that
 neighbours on a chain share the net that drives their clock pins and a link
-sees almost no skew. Clock gates are ICG cells behind
-``pba_clock_gate``, with their test enable on ``scan_en``.
+sees almost no skew. A link from one leaf to the next still sees their
+skew, and with 850 gates the leaves are smaller, so more links cross: in run
+gating-01 the tree stage put 691 hold cells on chain links, where release
+1.0 put 367. Clock gates are ICG cells behind ``pba_clock_gate``, with their
+test enable on ``scan_en``.
 
 ``gclk`` enters at the south centre. The farthest sink is about 280 um away.
 Insertion delay must stay at or below 350 ps to every flop and macro clock pin
@@ -232,66 +239,161 @@ latency and the core-port paths are not retimed.
 Clock gating
 ~~~~~~~~~~~~
 
-The RTL gates a register group where one enable loads a whole word without a
-reset, such as a grant-cache slot, a delta-buffer entry, a landing slot or a
-queue position. ``make clock-gating`` traces the clock pin of every flop in
-the final netlist through buffers and inverters to a gate or a clock port, and
-fails on a netlist that it cannot read or a clock that passes any other cell.
-On the final netlist of run signoff-04 (commit 7f54413) half of the flops are
-gated.
+Every register group of four or more flops that holds its value on one
+enable sits behind a clock gate, with or without a synchronous reset. A group
+stays on the free clock only when it has one to three flops on its enable,
+loads in every cycle (pin registers, pipeline stages, synchronizers), or
+holds through its D logic without an enable of its own. Release 1.0 gated
+only the groups without a reset and left 2,072 flops that load whole words
+on one enable ungated, which gave a share of 50.4%.
 
-======== ======= ====== ====== =====
-Clock    Flops   Gated  Share  Gates
-======== ======= ====== ====== =====
-``gclk`` 19,281  9,728  50.5%  476
-``eclk`` 26      0      0%     0
-======== ======= ====== ====== =====
+A gate's enable is the OR of every condition under which a flop of its group
+changes, so the gate may open in a cycle where one register holds. Such a
+register keeps its own load condition behind the gate, and its next state
+is exactly that of release 1.0 with the gate taken as an enable.
 
-The twelve SRAM clock pins are not gated, since the macros have their own
-chip enable. By unit the share runs from 90% in the merge unit and 85% in the
-grant caches to 10% in the core ports, and the crossbar, the completion and
-freed-page networks, the command interface and the low-water detector have no
-gate.
+Resets
+  A group with a synchronous reset is gated on its load condition or its
+  reset. The enable is ``load | !rst_n``, where ``rst_n`` is the unit's
+  synchronized reset (``grst_sync_n`` on ``gclk``). While the reset is low
+  every such gate is open, so every register takes its reset value on each
+  edge, as before, and a closed gate never holds a reset off. The gate
+  latches its enable while the clock is low, so the first edge after
+  ``rst_n`` rises sees only the load condition, and a register whose load
+  condition is low holds its reset value, as in release 1.0. The init
+  sequencer's step counter is gated on ``!init_done | !rst_n``, so it runs
+  through init and then stops. The one gate on ``eclk`` (the event port's
+  ``data_q``) carries no reset, because its register has none, so a reset of
+  either domain alone acts as in release 1.0.
 
-Of the 9,579 ungated flops, 2,493 load in every cycle (pin registers, pipeline
-stages and synchronizers). The other 7,086 hold their value through a
-feedback path from their own output to D, so they have an enable of some kind:
+Output buffers
+  ``second_data`` loads only when a word is offered while the second slot is
+  free (``load``, which holds only while ``second_valid`` is low), and
+  ``head_data`` only when the head register takes a word
+  (``head_load & (second_valid | load)``). ``second_data`` is read only when
+  ``second_valid`` is high, which follows a cycle in which it loaded, so every
+  word sent is the same word in the same cycle. ``rsp_valid``, ``cmd_out_valid``
+  and every transfer are unchanged. While a valid is low its data pins now
+  keep the last word sent, where release 1.0 showed the next candidate word.
+  The interface note gives data only with valid, so the ports behave as it
+  states. ``make equiv-base`` proves the synthesized netlist equal to the
+  release 1.0 RTL (commit 4757ae8) at every port, with each data output read
+  as zero while its valid is low. Registers are not paired one to one there,
+  and the checker reads every gate as the cell it is. The proof holds both
+  resets low together, so a reset of one domain alone is shown by the
+  ``greset`` and ``ereset`` bench runs, on the RTL and on the final netlist.
 
-- 2,902 have a synchronous reset. No gate in the RTL carries the reset in its
-  enable, so a reset register stays on the free clock, where a closed gate
-  cannot hold off its reset. These are counters, pointers, valid flags, the
-  per-entry state flags of the delta buffers (1,152) and the quota registers
-  of the core ports (392).
-- 4,184 have no reset. Each group is listed below with its reason, and the
-  check fails on a group without one.
+Ports and crossing
+  The output word registers behind a gate (``head_data`` of each core port
+  and of the command interface, and the event port's ``data_q``) are port
+  registers, so they sit in the same 30 ps window around the mean clock
+  arrival as the rest, at SS and at FF. ``rsp_valid`` stays on the free clock,
+  so valid and data of one port come from different branches, and
+  ``make check-clock`` measures both. The event word crosses into ``data_q``
+  on ``eclk`` through a gate whose enable follows from the synchronized
+  request, which is the qualified scheme that sign-off's crossing check
+  accepts.
 
-================================================= ====== ==================================================
-Group                                             Flops  Reason
-================================================= ====== ==================================================
-delta buffer ``row_first``                        960    one flop on each enable (a push to either entry of
-                                                         the pair)
-core port ``head_data``                           512    load enable one gate from the ``rsp_ready`` pin
-core port ``second_data``                         512    loads whenever ``second_valid`` is low, which is
-                                                         every cycle but a stall
-command interface ``head_data``, ``second_data``  128    as in the core port, with ``cmd_out_ready``
-core port ``done_word0`` to ``done_word3``        576    not gated in the RTL, 18 flops on one enable
-core port ``skid_word0``, ``skid_word1``          560    not gated in the RTL, 35 flops on one enable
-delta buffer ``entry_predecessor``                512    not gated in the RTL, 4 flops on the push enable
-                                                         that already gates the entry's data
-core port ``delta_push`` page, tag and value      232    not gated in the RTL, 29 flops on ``dispatch_delta``
-command interface ``skid_word0``, ``skid_word1``  128    not gated in the RTL, 64 flops on one enable
-core port ``alloc_front``                         32     not gated in the RTL, 4 flops on two load conditions
-event queue ``event_data``                        16     not gated in the RTL, 16 flops on ``pop``
-event port ``data_q`` (``eclk``)                  16     not gated in the RTL, 16 flops on ``offer``
-================================================= ====== ==================================================
+The gates added in release 1.1, by unit:
 
-The groups marked "not gated in the RTL" hold 2,072 flops (10.7% of all) that
-share one enable a word and could take a gate. They stay as they are, since
-the RTL is frozen. The reasons are kept with the check in
-``scripts/clock_gating_reasons.txt``. The check was seen to fail on a netlist
-with a flop clocked through an AND gate, on unreadable netlist text, on a
-reason list without the ``done_word`` groups and on a reason that matches no
-group.
+=================== ====================================================== ===============================
+Unit                Groups (flops per instance)                            Enable
+=================== ====================================================== ===============================
+core port           ``head_data`` (64), ``second_data`` (64)               a word offered, as above
+core port           ``skid_word0``, ``skid_word1`` (35 each)               a request accepted into the slot
+core port           ``done_word0`` to ``done_word3`` (18 each)             a shift or a write of the word
+core port           ``delta_push`` page, tag and value (29)                ``dispatch_delta``
+core port           ``alloc_front`` (4)                                    a shift or a fill
+core port           ``quota`` (16, reset)                                  a quota write or reset
+core port           ``held_count`` and ``headroom`` (33, reset)            a rebuild, a response or reset
+command interface   ``head_data``, ``second_data``, skid words (64 each)   as in the core port
+command interface   ``threshold`` (14, reset)                              a threshold write or reset
+grant cache         ``refill_level`` (6), read and write pointers (6       their own updates or reset
+                    each), ``occupancy`` (6), ``refills`` and
+                    ``active_bank`` (7), all with reset
+delta buffer        ``entry_predecessor`` (4 per entry)                    the entry's push, on its data gate
+delta buffer        nine state flags per entry (9, reset)                  any change of the entry's flags
+                                                                           or reset
+free-list bank      ``pending`` (4 per core), ``stack_words`` (9),         their own updates or reset
+                    ``stage_count`` (4), pop control (10), refill
+                    response (6), all with reset
+merge unit          write pointer and core pointer of a queue (5, reset)   the queue's take or reset
+init sequencer      ``step`` (9, reset)                                    init running or reset
+low-water detector  ``acked``, ``flushed`` (8 each, reset)                 a clear, a load or reset
+event queue         ``event_data`` (16)                                    ``pop``
+event port          ``data_q`` (16, ``eclk``)                              ``offer``
+=================== ====================================================== ===============================
+
+``make clock-gating`` traces the clock pin of every flop in the final
+netlist through buffers and inverters to a gate or a clock port, and fails on
+a netlist that it cannot read, a clock that passes any other cell, a gated
+share under 70%, or an ungated group that holds its value without a reason in
+``scripts/clock_gating_reasons.txt``. The reasons left are one to three flops
+on an enable (valid flags, counters and pointers of the skid buffers, event
+queue and merge queues), one flop on each enable (the delta buffers'
+``row_first`` age bits, 960 flops), and the free-list banks' ``free_count``,
+which loads the sum of the stack and stage counts in every cycle. The check
+was seen to fail on a netlist with a flop clocked through an AND gate, on
+unreadable netlist text, on a reason that matches no group, on the release
+1.0 reasons (63 misses), and on a least share of 80%.
+
+On the final netlist of run gating-01 (commit 6df4605) 79.2% of flops are
+gated, against 50.4% in release 1.0 (run signoff-04):
+
+======== ======= ======= ===== ===== =======================
+Clock    Flops   Gated   Share Gates Release 1.0
+======== ======= ======= ===== ===== =======================
+``gclk`` 19,281  15,275  79.2% 849   9,728 gated, 476 gates
+``eclk`` 26      16      61.5% 1     none
+all      19,307  15,291  79.2% 850   9,728 gated, 50.4%
+======== ======= ======= ===== ===== =======================
+
+By unit the share runs from 98% in the grant caches and 91% in the merge unit
+to 10% in the low-water detector, whose other flops load in every cycle. The
+crossbar and the completion and freed-page networks have no gate, since
+their registers are pipeline stages. The twelve SRAM clock pins are not
+gated, since the macros have their own chip enable.
+
+Enable timing
+  A gate sits about 100 ps up the tree from its flops, so its enable has that
+  much less time than a D pin. The slowest enables come from the grant
+  count of the core port's response select (grant cache refill and
+  occupancy gates), the delta buffers' send and response picks (entry flag
+  gates) and the ``rsp_ready`` pin (head gates, two gates from the pin).
+  ``make gate-enables`` times every enable at the three checkpoints: the
+  worst is 306.5 ps at placement, 170.5 ps after the tree and 225.1 ps on the
+  final extraction at SS, against stage margins of 94, 47 and 0 ps, so no
+  group stays ungated for timing (run gating-01).
+
+Expected power
+  We estimated the saving from the flop counts and the TT power of run
+  signoff-04 (workload run, extracted wires) before any layout. There a flop
+  on the free clock that holds its value takes 1.13 uW, almost all of it in
+  its clock pin, and a gated flop 0.11 uW, its gate open in 4.3% of cycles.
+  Leaf buffers and their nets take 6.45 mW of the 7.2 mW tree, about 0.6 uW
+  for each sink clocked in every cycle, and we take that much as saved where
+  a gate stays closed. A gate costs 0.57 uW.
+
+  ========================================== ====== =========================
+  Groups newly gated                         Flops  Share of cycles open
+  ========================================== ====== =========================
+  core port output buffers                   1,024  35% (``rsp_valid`` high)
+  core port skid words                       560    18%, half of the requests
+  done words, delta push words               808    25%, about the delta rate
+  quota counters (``held_count``,            264    35%, every response
+  ``headroom``)
+  grant cache pointers and occupancy         248    50%
+  free-list ``pending`` counters             256    30%
+  all other new groups                       2,403  4.3%, as in release 1.0
+  ========================================== ====== =========================
+
+  - Workload: 4.8 mW of sequential and 2.7 mW of clock-tree power, less
+    0.2 mW for 374 new gates: about 7.3 mW of the 23.5 mW outside the SRAMs.
+  - Idle, with both clocks running: every gated flop stops, so the 5,563
+    flops save 5.9 mW in their clock pins and 3.3 mW in the leaves, less the
+    gates: about 9.0 mW.
+
+  Scan shift gains nothing from the gates, whose test enable opens them.
 
 Power grid
 ----------
