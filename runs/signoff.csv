@@ -39,16 +39,16 @@ pba,bench_steal_largest_bank_share,0.25
 pba,bench_steal_rank_cases_judged,49
 pba,bench_threshold_to_pr_req_cycles,5
 pba,bench_window_cycles,700
-pba,cell_area_um2,13499.3
+pba,cell_area_um2,13665
 pba,core_area_um2,40228
 pba,die_area_um2,41117
 pba,excepted_endpoints,112
 pba,exceptions,18
-pba,hold_slack_ns,0.007861
-pba,max_delays_ns,6.07603
+pba,hold_slack_ns,0.005408
+pba,max_delays_ns,6.11733
 pba,period_ns,1.176
-pba,power_mw,88.6641
-pba,setup_slack_ns,0.149686
-pba,synth_cells,69998
-pba,timed_endpoints,80646
-pba,wire_length_um,595288
+pba,power_mw,82.7568
+pba,setup_slack_ns,0.165775
+pba,synth_cells,71723
+pba,timed_endpoints,81394
+pba,wire_length_um,649957
