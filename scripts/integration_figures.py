@@ -319,6 +319,8 @@ def port_logic(netlist):
     return groups
 
 
+# Timing repair may put a pair of inverters on the tree, so inverters count
+# as long as their number is even.
 def scan_enable_levels(netlist):
     levels = collections.Counter()
     for name, master in netlist["cells"].items():
@@ -326,12 +328,18 @@ def scan_enable_levels(netlist):
             continue
         net = netlist["pins"][name].get("SE")
         level = 0
+        inversions = 0
         while net != "scan_en":
             driver = netlist["driver"].get(net)
-            if driver is None or not is_buffer(netlist["cells"][driver]) or level > 16:
+            driver_master = netlist["cells"].get(driver, "") if driver else ""
+            inverter = driver_master.startswith("INV")
+            if driver is None or not (is_buffer(driver_master) or inverter) or level > 16:
                 fail(f"the test enable of {name} does not come from scan_en through buffers")
+            inversions += inverter
             net = netlist["pins"][driver]["A"]
             level += 1
+        if inversions % 2:
+            fail(f"the test enable of {name} comes from scan_en through an odd number of inverters")
         levels[level] += 1
     if not levels:
         fail("the netlist has no clock gate")
