@@ -355,11 +355,11 @@ their registers are pipeline stages. The twelve SRAM clock pins are not
 gated, since the macros have their own chip enable.
 
 Enable timing
-  A gate sits about 100 ps up the tree from its flops, so its enable has that
-  much less time than a D pin. The slowest enables come from the grant
-  count of the core port's response select (grant cache refill and
-  occupancy gates), the delta buffers' send and response picks (entry flag
-  gates) and the ``rsp_ready`` pin (head gates, two gates from the pin).
+  A gate sits higher in the tree than its flops and is clocked earlier, so
+  its enable has less time than a D pin. After the tree the slowest enables
+  are those of the grant caches' refill gates, the core ports'
+  ``alloc_front`` gates, the delta buffers' entry flag gates and the core
+  ports' head gates, which start at the ``rsp_ready`` pin.
   ``make gate-enables`` times every enable at the three checkpoints: the
   worst is 306.5 ps at placement, 170.5 ps after the tree and 225.1 ps on the
   final extraction at SS, against stage margins of 94, 47 and 0 ps, so no
