@@ -2,14 +2,14 @@ PBA integration
 ===============
 
 The allocator ``pba`` is one flat hard block on ASAP7 that serves the tiler's
-eight binning cores. It holds twelve ``fakeram_256x64`` SRAMs and about 78,000
+eight binning cores. It holds twelve ``fakeram_256x64`` SRAMs and about 80,000
 placed cells, runs on ``gclk`` at 850 MHz with a small event port on ``eclk``
 at 400 MHz, and is full scan. What it does at its ports is specified in the PBA
 interface note, and how it is built in the PBA implementation plan. This note
 gives what the tiler's top needs to place, supply, clock, reset and test it.
 
-The figures are those of run signoff-04 (commit 7f54413) unless a figure names
-another run. ``scripts/integration_figures.py --build build`` prints every one
+The figures are those of run signoff-05 (release 1.1, built from commit
+2ed7b70) unless a figure names another run. ``scripts/integration_figures.py --build build`` prints every one
 of them from a build folder, in the order of this note, and fails on a missing file, a line it
 cannot read, a failed sign-off item or a DEF other than the one that sign-off
 judged.
@@ -19,7 +19,7 @@ Outline
 
 The die is 165.888 by 247.860 um. The core lies four rows (1.08 um) inside it
 on every side and is 163.728 by 245.700 um. The routed block holds
-77,834 placed cells at 55.0% utilization (run signoff-04). The origin is the
+79,665 placed cells at 55.4% utilization (run signoff-05). The origin is the
 die's south-west corner. The block must be placed unrotated (``R0``), because
 the specification fixes the cores' edges and the supply pins are vertical M9
 straps.
@@ -32,8 +32,8 @@ North edge and the L2
 ~~~~~~~~~~~~~~~~~~~~~
 
 The north edge abuts the L2 and carries no pin. The layout places no blockage
-along it. In run signoff-04 the block's own routing comes within 1.269 um of
-the edge (wire and via centres on M3), and its M8 and M9 straps stop 1.071 um
+along it. In run signoff-05 the block's own routing comes within 0.612 um of
+the edge (wire and via centres on M5), and its M8 and M9 straps stop 1.071 um
 inside it. The top row of SRAMs (free-list banks 0 and 4 and reference bank 0)
 stands against the core's north edge. The L2 can therefore abut the die edge
 directly, as long as its own shapes stay outside the block's outline. We have
@@ -43,7 +43,7 @@ Pins
 ----
 
 Every signal pin is a 24 by 84 nm shape that reaches 84 nm in from the die
-edge (run signoff-04).
+edge (run signoff-05).
 
 ====== ============================= ====== ===== ========================= ================
 Edge   Ports                         Layer  Pins  Span, um                  Pitch, um
@@ -94,7 +94,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the block's supply pins. Each is eight vertical M9
 straps, 1.6 um wide at a 21.6 um pitch, from y 1.071 to 246.789 um (run
-signoff-04).
+signoff-05).
 
 ===== ===================================================================
 Net   Strap centres, x in um
@@ -127,28 +127,32 @@ arrival below and add no register on those paths. Arrivals are measured from
 the ``gclk`` pin on the final layout with extracted wires.
 
 ================================================ ========= ========= ============
-gclk, run signoff-04                             SS        FF        Source
+gclk, run signoff-05                             SS        FF        Source
 ================================================ ========= ========= ============
-mean arrival at the registers                    251.3 ps  157.9 ps  sign-off
-latest sink (insertion)                          276.9 ps  178.2 ps  check-clock
-skew over every sink, SRAM clock pins included   60.0 ps   42.4 ps   check-clock
-skew over the registers alone                    40.9 ps             sign-off
-SRAM clock lead over their flops                 25.3 to   12.5 to   check-clock
-                                                 31.0 ps   19.2 ps
-worst port register from the mean (964 of them)  -14.5 ps  +10.8 ps  check-clock
+mean arrival at the registers                    259.6 ps  162.9 ps  sign-off
+latest sink (insertion)                          291.2 ps  186.2 ps  check-clock
+skew over every sink, SRAM clock pins included   69.3 ps   49.2 ps   check-clock
+skew over the registers alone                    51.6 ps             sign-off
+SRAM clock lead over their flops                 27.0 to   13.3 to   check-clock
+                                                 32.1 ps   21.7 ps
+worst port register from the mean (964 of them)  -17.1 ps  +11.8 ps  check-clock
 ================================================ ========= ========= ============
 
-The mean arrival at TT is 191.2 ps. The specification asks for at most 350 ps
+The mean arrival at TT is 197.0 ps. The specification asks for at most 350 ps
 of insertion and 80 ps of skew to every flop and SRAM clock pin. Sign-off holds
 the port registers within 58.8 ps (5% of the period) of the mean at every
-corner and found them within 14.5 ps at SS, 11.1 ps at TT and 10.8 ps at FF.
-The clock slew at the registers is at most 40.2 ps at TT (limit 60 ps). The
+corner and found them within 17.1 ps at SS, 13.7 ps at TT and 11.8 ps at FF.
+The clock slew at the registers is at most 38.8 ps at TT (limit 60 ps). The
 check-clock figures take each arrival midway between its early and late
-derated times. All figures in this section are from run signoff-04.
+derated times. All figures in this section are from run signoff-05. In
+release 1.0 (run signoff-04) the mean arrival was 251.3 ps at SS and the skew
+60.0 ps: the 374 clock gates added in release 1.1 put more sinks one ICG deep.
 
 ``eclk`` clocks those 26 flops. Its mean
-arrival is 48.7 ps at SS, 35.7 ps at TT and 28.7 ps at FF, and its 18 port
-registers lie within 0.2 ps of it (run signoff-04).
+arrival is 81.7 ps at SS, 59.2 ps at TT and 47.2 ps at FF, and its 18 port
+registers lie within 1.1 ps of it (run signoff-05). The event word register
+``data_q`` now sits behind a clock gate, which took the mean arrival up from
+48.7 ps at SS in release 1.0.
 
 Asynchronous crossing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -156,7 +160,7 @@ Asynchronous crossing
 ``gclk`` and ``eclk`` are asynchronous, and the only paths between them lie
 inside the block: the event request and acknowledge through two-flop
 synchronizers, and the event word, held still while the request is high.
-Sign-off found 20 crossings in run signoff-04, the reset inputs included, and
+Sign-off found 20 crossings in run signoff-05, the reset inputs included, and
 each matches one of the crossing entries of ``signoff/pba.toml``. The
 constraints bound each crossing to one ``gclk`` period with
 ``-ignore_clock_latency`` and cut hold between the clocks.
@@ -183,7 +187,7 @@ it arrives on average at the block's registers (the mean arrival above). The
 budgets are the specification's and stand in ``constraints/pba_func.sdc``.
 In both modes the constraints drive every input with a ``BUFx4_ASAP7_75t_R``
 and load every output with 5 fF. At the RC fit of run rc-01, which run
-signoff-04 uses, that load is the wire alone of 33.4 um of M4 or 32.1 um of
+signoff-05 uses, that load is the wire alone of 33.4 um of M4 or 32.1 um of
 M5, so an output that runs further needs a buffer near its pin.
 
 ============== ================================================ ===== ======== ========= =====================================
@@ -197,20 +201,20 @@ scan           ``scan_in``, ``scan_out``, ``scan_en``           gclk, 2,000 ps 2
 resets         ``grst_n``, ``erst_n``                           own   2,000 ps           two-flop synchronizer
 ============== ================================================ ===== ======== ========= =====================================
 
-In the final netlist of run signoff-04 every data and valid input reaches its
+In the final netlist of run signoff-05 every data and valid input reaches its
 flop through buffers only. Every functional output leaves a flop through one
 inverter, since the scan flops have only a QN output, and ``scan_out`` comes
 straight from the last flop of its chain. The ready inputs are the planned
-exception: ``coreN_rsp_ready`` drives the load enable of its two-entry output
-buffer through up to five gates, and ``cmd_out_ready`` and ``evt_ready``
-through two each. Of the 512 ``coreN_req_data`` bits, 240 reach no
+exception: ``coreN_rsp_ready`` and ``cmd_out_ready`` drive the load enable and
+the clock gate of their two-entry output buffer through up to five gates, and
+``evt_ready`` through two. Of the 512 ``coreN_req_data`` bits, 240 reach no
 register (bits 15:13, 31:29 and 63:40 of each core), as the interface note's
 Requests section says they are ignored.
 
-Sign-off's worst port figures in run signoff-04 are 355.9 ps of output setup at
-SS (``core3_rsp_data[33]``), 42.0 ps of output hold at FF (``core3_pr_req``),
-and 7.9 ps of hold at FF from ``scan_in[15]`` to the first flop of chain 15.
-That last one is also the worst hold of the whole block. Hold at the inputs was
+Sign-off's worst port figures in run signoff-05 are 350.6 ps of output setup at
+SS (``core2_req_ready``) and 40.6 ps of output hold at FF (``core3_pr_req``).
+The worst hold of the whole block, 5.4 ps at FF, lies on a scan chain link
+inside core port 1. Hold at the inputs was
 signed off with no outside delay at all (``-min 0``) from the mean arrival. The
 binning core's clock-to-output and its wire add to the hold slack at each core
 input, and any lead of the core's clock over the block's mean arrival takes
@@ -251,7 +255,7 @@ first access                    in the first cycle a ready is high   when ``evt_
 - There is no required order between the two resets, and each may be applied
   alone. A ``gclk`` reset voids every reference, so the binning cores must be
   reset with ``grst_n``.
-- In run signoff-04 the bench's ``greset`` run measured 265 cycles from
+- In run signoff-05 the bench's ``greset`` run measured 265 cycles from
   ``grst_n`` rising to the readies. It checks that every core's first request
   and a configuration packet are accepted in the first cycle their port is
   ready. The ``ereset`` run resets ``eclk`` alone in mid-traffic, once right
@@ -260,16 +264,18 @@ first access                    in the first cycle a ready is high   when ``evt_
 - An ``eclk`` reset can deliver an event a second time when it came right after
   the transfer, before the acknowledge reached ``gclk``. The command processor
   must accept a repeated event.
-- A four-state simulation of the final netlist in run signoff-04 covers
+- A four-state simulation of the final netlist in run signoff-05 covers
   power-up. Every register starts unknown, both clocks run, and ``grst_n`` is
   held low for 8 ``gclk`` cycles and ``erst_n`` for 5 ``eclk`` cycles from time
   zero.
   None of the 28 control outputs was unknown at any sample up to ``gclk`` edge
   400, and the readies rose at ``gclk`` edge 264 after ``grst_n`` rose.
-- Data outputs are not reset. At the end of that run 10 of the 64 bits of each
-  ``coreN_rsp_data`` and 11 of the 16 ``scan_out`` bits were still unknown,
-  behind a low valid. A top simulation that propagates unknowns must qualify
-  ``rsp_data`` with ``rsp_valid``.
+- Data outputs are not reset, and since release 1.1 the output buffers load
+  only when a word is sent. At the end of that run all 64 bits of each
+  ``coreN_rsp_data`` and of ``cmd_out_data`` and 8 of the 16 ``scan_out``
+  bits were still unknown, behind a low valid. A top simulation that
+  propagates unknowns must qualify each data bus with its valid, as the
+  interface note says.
 
 Scan
 ----
@@ -302,14 +308,15 @@ Chain Clock   Flops  Output
 15    eclk    26     true
 ===== ======= ====== =========
 
-The chains hold all 19,307 flops (run signoff-04, the stitcher's list and the
+The chains hold all 19,307 flops (run signoff-05, the stitcher's list and the
 trace of the final netlist agree). ``scan_en`` high selects the scan input of
-every flop and opens every clock gate. All 476 ICG cells take their test enable
-from ``scan_en`` through four buffers, so every gated flop shifts. In shift
-mode both clocks run at 100 MHz. Sign-off's worst shift slack is +228.1 ps of
-setup at SS, on the ``grst_n`` bound rather than a chain, and +7.9 ps of hold
-at FF, from ``scan_in[15]`` into chain 15. The gate-level shift run of
-signoff-04 shifted a pseudo-random sequence through all 16 chains and compared
+every flop and opens every clock gate. All 850 ICG cells take their test enable
+from ``scan_en`` through four to six buffers (739 through four), one pair of
+inverters among them on some branches, so every gated flop shifts. In shift
+mode both clocks run at 100 MHz. Sign-off's worst shift slack is +221.9 ps of
+setup at SS, on the ``grst_n`` bound rather than a chain, and +5.4 ps of hold
+at FF, on a chain link in core port 1. The gate-level shift run of
+signoff-05 shifted a pseudo-random sequence through all 16 chains and compared
 22,885 bits with no mismatch.
 
 Note that ``scan_en`` is timed only in shift mode, at 100 MHz. No capture mode
@@ -320,18 +327,21 @@ Power
 -----
 
 Power is sign-off's, on the bench's workload run at TT (0.7 V), over a window of
-1,463.5 ns (129.8 nJ), from the final netlist with its extracted wires (run
-signoff-04).
+1,463.5 ns (121.1 nJ), from the final netlist with its extracted wires (run
+signoff-05). Release 1.0 took 88.7 mW (129.8 nJ) on the same run. Idle, with
+both clocks running and every port still after init, the block takes 38.6 mW
+at TT by the project's own measurement (``make idle-power``, run power-01),
+29.0 mW of it in the SRAM models, against 46.5 mW in release 1.0.
 
 =================================== =========
 Part                                Power
 =================================== =========
-total                               88.7 mW
-SRAMs                               65.1 mW
-SRAMs, by their Liberty             29.1 mW
+total                               82.8 mW
+SRAMs                               65.2 mW
+SRAMs, by their Liberty             29.2 mW
 SRAMs, 3 mW each added              36.0 mW
-clock network                       7.7 mW
-sequential cells                    12.3 mW
+clock network                       6.5 mW
+sequential cells                    7.5 mW
 combinational cells                 3.6 mW
 =================================== =========
 
@@ -339,7 +349,7 @@ The specification assumes 3 mW per SRAM at full activity. The sign-off
 configuration adds that to each of the twelve SRAMs on top of the macro's own
 Liberty power at the workload's activity (about 2.4 mW each), so the SRAM
 figure and the drop below are higher than the specification's assumption
-alone. The cells' internal, switching and leakage power (43.8, 7.2 and 1.6 mW)
+alone. The cells' internal, switching and leakage power (38.6, 6.6 and 1.6 mW)
 cover everything but the added 36.0 mW.
 
 Static IR drop
@@ -348,14 +358,13 @@ Static IR drop
 The specification holds each rail within 2% of the supply, and in a hierarchy
 that limit is shared between the levels, since their drops add. The block's own
 drop is sign-off's, at the power above with each net fed on all its M9 straps
-(run signoff-04).
+(run signoff-05).
 
 ===== ====== ======== ============================================ ================
 Rail  Drop   At 0.7 V Worst place                                  Left for the top
 ===== ====== ======== ============================================ ================
-VDD   1.10%  7.73 mV  a logic cell between free-list bank 2 and    0.90%, 6.3 mV
-                      reference bank 2
-VSS   1.29%  9.02 mV  reference bank 0's SRAM, at the north edge   0.71%, 5.0 mV
+VDD   1.03%  7.19 mV  reference bank 2's SRAM                      0.97%, 6.8 mV
+VSS   1.30%  9.07 mV  reference bank 0's SRAM, at the north edge   0.70%, 4.9 mV
 ===== ====== ======== ============================================ ================
 
 The top's grid, from its own sources down to the block's M9 straps, must stay
@@ -407,32 +416,32 @@ to 10 ps or 2% pessimistic, since it follows the layout tool's timer. The
 SPEF annotates every net that has a load. Each hand-off SDC is timed
 against the project's own on the routed block, and the worst slack of every
 path group and the slack at every port endpoint must agree within 0.5 ps.
-In shift mode both leave the same 11,272 endpoints unconstrained in
+In shift mode both leave the same 21,699 endpoints unconstrained in
 OpenSTA, which passes no clock through a clock gate whose test enable is
-held high (11,115 pins of gated registers and 157 scan inputs and outputs
-that only such registers launch). Sign-off times those registers. The
+held high (20,917 pins of gated registers and 782 scan inputs and outputs
+that only such registers launch, run signoff-05). Sign-off times those registers. The
 hand-off SDC matches only one corner for each bound, so used at TT, or for
 setup at FF and hold at SS, its port delays are off by the difference of
-the clock latencies between the corners (about 93 ps between SS and FF).
+the clock latencies between the corners (about 97 ps between SS and FF).
 The latencies of each corner are written as a comment at its head.
 
 The following figures and checks rest on the SRAM's typical-only view, with the
 constraints' 10% derate at every corner, and are estimates:
 
 - every path into and out of the SRAMs at SS and FF, though not the worst setup
-  path of run signoff-04 (+149.7 ps at SS), which runs between two registers of
-  the low-water detector
+  path of run signoff-05 (+165.8 ps at SS), which runs between two registers of
+  a free-list bank
 - the setup and hold checks at the SRAM pins
-- the SRAMs' 29.1 mW, the total power and the static drop
+- the SRAMs' 29.2 mW, the total power and the static drop
 
-Sign-off's DRC and LVS in run signoff-04 are weaker than a foundry sign-off,
+Sign-off's DRC and LVS in run signoff-05 are weaker than a foundry sign-off,
 because ASAP7 has no sign-off decks:
 
 - DRC ran the flow's KLayout deck on 85 of the die's 425 windows of 10 um. It
-  judged no marker, and counted 56,859 markers of 13 rules that stock ASAP7
+  judged no marker, and counted 56,513 markers of 13 rules that stock ASAP7
   blocks break too, which it does not judge. The other 340 windows were not
   checked.
-- LVS traced the GDS's metal and vias to every pin (0 of 80,358 nets open, 0
+- LVS traced the GDS's metal and vias to every pin (0 of 82,215 nets open, 0
   shorts, 0 of 1,261 ports without a label) and held each cell's layout to its
   library's. No device was extracted, so there is no device-level LVS. The SRAM
   is a black box to both decks.
