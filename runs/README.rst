@@ -7,7 +7,7 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes by default. It holds the figures of the latest
-recorded run, signoff-04, against which a release run (``--release``, which
+recorded run, signoff-05, against which a release run (``--release``, which
 the command takes only without ``--record``) compares its own.
 
 .. list-table::
@@ -167,4 +167,25 @@ the command takes only without ``--record``) compares its own.
      - +4.6
      - 0
      - 0 (router)
+     - 13,665 um2, 55.4%
+   * - `power-01 <power-01.rst>`_
+     - builds of signoff-04 and gating-01
+     - power on the workload (sign-off) and idle (``make idle-power``),
+       before and after
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 13,499 and 13,665 um2
+   * - `signoff-05 <signoff-05.rst>`_
+     - 2ed7b70, clean checkout, ``make signoff``; release judged at
+       5172d3b
+     - whole sign-off run recorded, release run, every own check, hand-off
+       views read back
+     - +165.8 (sign-off, SS), +165.7 in the flow
+     - 0
+     - +5.4 (sign-off, FF), +4.6 in the flow
+     - 0
+     - 0 (router and sign-off), LVS pass
      - 13,665 um2, 55.4%
