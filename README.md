@@ -4,90 +4,115 @@
 pages of the parameter buffer to the eight binning cores, up to eight pages a
 cycle, and takes them back by reference counting, two deltas a cycle. It is one
 flat block on ASAP7 at 850 MHz, with twelve 256x64 SRAMs (eight free-list
-stacks and four reference-count banks) and about 70,000 standard cells.
+stacks and four reference-count banks) and about 72,000 standard cells.
 
 ![Floorplan of the routed block](doc/layout.png)
 
-The picture is the routed block of run signoff-04 (commit 7f54413), drawn by
-`make doc/layout.png` (`flow/picture.tcl`) without signal wires and fill.
-Free-list banks FL0 to FL7 stand in the outer macro columns with their pins
-toward the cores, and reference banks RC0 to RC3 in the centre. The logic
-cells (grey) fill the core strips along the west and east edges and the south
-band. Port groups are labelled at their edges. The `gclk` tree is drawn in
-yellow to the leaf buffers and in green from there, and `eclk` in magenta.
-The branches behind the 476 clock gates are left out.
+The picture is the routed block of run signoff-05 (release 1.1, built from
+commit 2ed7b70), drawn by `make doc/layout.png` (`flow/picture.tcl`) without
+signal wires and fill. Free-list banks FL0 to FL7 stand in the outer macro
+columns with their pins toward the cores, and reference banks RC0 to RC3 in
+the centre. The logic cells (grey) fill the core strips along the west and
+east edges and the south band. Port groups are labelled at their edges. The
+`gclk` tree is drawn in yellow to the leaf buffers and in green from there,
+and `eclk` in magenta. The branches behind the 850 clock gates are left out.
 
-**Release 1.0 signs off.** It is commit 4757ae8, whose build inputs equal
-those of commit 7f54413. Run signoff-04 built commit 7f54413 from a clean
-checkout with `make signoff`, recorded the sign-off figures
-(`SIGNOFF PASS`, 29 checks passed) and then judged the release against that
-record with the sign-off command's `--release` flag (`SIGNOFF PASS`, 30
-checks passed, the record's 55 figures among them). Every own check of
-the project and every read-back of the hand-off views passed too. No item is
-pending (`signoff/pending` is empty).
-
-The RTL and the outline are frozen (commit 618f365). Since then no RTL file
-has changed.
+**Release 1.1 signs off.** It is commit 5172d3b, whose build inputs
+equal those of commit 2ed7b70. Run signoff-05 built commit 2ed7b70 from a
+clean checkout with `make signoff`, which recorded the sign-off figures
+(`SIGNOFF PASS`) in the record that commit 5172d3b holds alone, and then judged
+the release against that record with the sign-off command's `--release` flag
+(`SIGNOFF PASS`, 30 checks passed, the lock and all 55 record items among
+them). The first release run was cut off when its machine stopped; the
+recording build was made again on a new machine, gave a record equal byte for
+byte to the committed one, and the release run on that build passed.
+Every own check of the project and every read-back of the hand-off
+views passed too. Release 1.1 gates the clocks throughout: 79.2% of flops sit
+behind a gate, against 50.4% in release 1.0, and the block takes 25% less
+power outside the SRAMs on the workload and 45% less idle.
 
 ## Targets and results
 
-All figures come from run signoff-04, a `make signoff` from a clean checkout
-of commit 7f54413, unless the row names another run. Setup is at SS with 5%
+All figures come from run signoff-05, a `make signoff` from a clean checkout
+of commit 2ed7b70, unless the row names another run. Setup is at SS with 5%
 OCV, hold at FF. "Flow" marks the flow's own timing, "sign-off" the sign-off
-command's.
+command's. The last column is release 1.0 (run signoff-04, commit 4757ae8).
 
-| Target | Specification | Measured |
-|---|---|---|
-| gclk setup after placement | 94 ps margin | +154.4 ps (flow) |
-| gclk setup after the clock tree | 47 ps margin | +104.5 ps (flow) |
-| gclk setup after routing | 0 ps | +149.5 ps (flow), +149.7 ps (sign-off, func) |
-| hold | 0 ps at FF | +7.9 ps (flow), +7.9 ps (sign-off) |
-| Shift mode, 100 MHz | met | +228.1 ps setup at SS, +7.9 ps hold at FF (sign-off) |
-| gclk insertion delay | at most 350 ps to every flop and SRAM clock pin | 276.9 ps at SS, 178.2 ps at FF |
-| gclk skew | at most 80 ps, SRAMs included | 60.0 ps at SS, 42.4 ps at FF |
-| SRAM clock lead | 20 to 40 ps before their flops (plan), 3 ps inside (flow) | 25.3 to 31.0 ps at SS, 12.5 to 19.2 ps at FF |
-| Port registers from the mean arrival | within 30 ps (plan) | -14.5 ps at SS, +10.8 ps at FF; port skew 14.5 ps (sign-off) |
-| Core ports, command stream, event port | 500/530, 410, 1,000 ps outside | met, sign-off port budgets and slack |
-| Global route overflow, router violations | none | 0 and 0 |
-| DRC, LVS | clean | pass, 0 shorts, 0 of 80,358 nets open (sign-off; see below for what the deck does not judge) |
-| Static IR drop | 2% per rail, 3 mW per SRAM | 1.10% on VDD, 1.29% on VSS |
-| Utilization | 52% | 51.99% at the floorplan, 55.0% routed |
-| Outline | about 3:2 height to width, die at most 41,117.1 um2 (frozen) | core 163.728 x 245.700 um (1.501), die 165.888 x 247.860 um |
-| Edges and layers | cores west and east, command and events south, signals M1 to M7 | met (floorplan check) |
-| SLVT share | at most 28% of cells | 2.2% of 77,834 cells |
-| Cells | about 50,000 planned, corrected to about 70,000 | 70,010 after synthesis (69,998 by the sign-off count), 77,834 routed, of them 1,695 hold cells (9,585 in signoff-03) |
-| RC correlation after global routing | 90% of the 1,000 worst endpoints within 25 ps, wire C within 5% | 96.7%, -0.1%, judged at the flow's own global-route checkpoint |
-| Flow against sign-off | stage margins judged on the flow's figures | final setup and hold equal to sign-off's (+149.5 against +149.7 ps setup, +7.9 against +7.9 ps hold) |
-| Clock gating | throughout | 50.4% of 19,307 flops behind 476 gates (`make clock-gating`, `doc/plan.rst`) |
-| Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,286 flops, stitched by clock leaf, shift 22,885 bits clean |
-| Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 |
-| Grant rate | 8.0 a cycle | 8.82 (bench workload) |
-| Merge rate | 2.0 a cycle | 2.00 (bench workload) |
-| Refill latency | 7 cycles | ALLOC streams answered at most 6 cycles apart at refill level 4 |
-| Coverage, mutants | 90% of lines and branches, the command's bars | 99.79% of lines, 99.75% of branches; 30 of 30 and 20 of 20 mutants caught |
+| Target | Specification | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| gclk setup after placement | 94 ps margin | +135.3 ps (flow) | +154.4 ps |
+| gclk setup after the clock tree | 47 ps margin | +75.4 ps (flow) | +104.5 ps |
+| gclk setup after routing | 0 ps | +165.7 ps (flow), +165.8 ps (sign-off, func) | +149.7 ps (sign-off) |
+| hold | 0 ps at FF | +4.6 ps (flow), +5.4 ps (sign-off) | +7.9 ps (sign-off) |
+| Shift mode, 100 MHz | met | +221.9 ps setup at SS, +5.4 ps hold at FF (sign-off) | +228.1, +7.9 ps |
+| gclk insertion delay | at most 350 ps to every flop and SRAM clock pin | 291.2 ps at SS, 186.2 ps at FF | 276.9, 178.2 ps |
+| gclk skew | at most 80 ps, SRAMs included | 69.3 ps at SS, 49.2 ps at FF | 60.0, 42.4 ps |
+| SRAM clock lead | 20 to 40 ps before their flops, 3 ps inside | 27.0 to 32.1 ps at SS, 13.3 to 21.7 ps at FF | 25.3 to 31.0 ps at SS |
+| Port registers from the mean arrival | within 30 ps (plan) | -17.1 ps at SS, +11.8 ps at FF; port skew 17.1 ps (sign-off) | -14.5, +10.8 ps |
+| Clock gate enables | the stage margins | +306.5, +170.5 and +225.1 ps after placement, tree and routing (`make gate-enables`) | not measured |
+| Core ports, command stream, event port | 500/530, 410, 1,000 ps outside | met, sign-off port budgets and slack | met |
+| Global route overflow, router violations | none | 0 and 0 | 0 and 0 |
+| DRC, LVS | clean | pass, 0 shorts, 0 of 82,215 nets open (sign-off; see below for what the deck does not judge) | pass |
+| Static IR drop | 2% per rail, 3 mW per SRAM | 1.03% on VDD, 1.30% on VSS | 1.10%, 1.29% |
+| Utilization | 52% | 52.26% at the floorplan, 55.4% routed | 51.99%, 55.0% |
+| Outline | about 3:2 height to width, die at most 41,117.1 um2 (frozen) | core 163.728 x 245.700 um (1.501), die 165.888 x 247.860 um, unchanged | same |
+| Edges and layers | cores west and east, command and events south, signals M1 to M7 | met (floorplan check) | met |
+| SLVT share | at most 28% of cells | 2.4% of 79,665 cells | 2.2% of 77,834 |
+| Cells | about 50,000 planned, corrected to about 70,000 | 71,735 after synthesis (71,723 by the sign-off count), 79,665 routed, of them 1,397 hold cells | 70,010, 77,834, 1,695 hold cells |
+| RC correlation after global routing | 90% of the 1,000 worst endpoints within 25 ps, wire C within 5% | 96.7%, -0.4% | 96.7%, -0.1% |
+| Flow against sign-off | stage margins judged on the flow's figures | final setup +165.7 against +165.8 ps, hold +4.6 against +5.4 ps | +149.5 / +149.7, +7.9 / +7.9 |
+| Clock gating | throughout; every group of four or more flops on one enable gated | 79.2% of 19,307 flops behind 850 gates (`make clock-gating`) | 50.4% behind 476 |
+| Power, workload at TT | no target; outside the SRAMs must not rise | 82.8 mW: clock 6.5, sequential 7.5, combinational 3.6, SRAMs 65.2 mW | 88.7 mW: 7.7, 12.3, 3.6, 65.1 |
+| Power, idle at TT (run power-01) | measured | 38.6 mW: clock 5.2, sequential 4.3, combinational 0.1, SRAM models 29.0 mW | 46.5 mW: 7.2, 10.3, 0.1, 29.0 |
+| Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,286 flops, stitched by clock leaf, shift 22,885 bits clean | same |
+| Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 | same |
+| Grant rate | 8.0 a cycle | 8.82 (bench workload) | 8.82 |
+| Merge rate | 2.0 a cycle | 2.00 (bench workload) | 2.00 |
+| Refill latency | 7 cycles | ALLOC streams answered at most 6 cycles apart at refill level 4 | same |
+| Coverage, mutants | 90% of lines and branches, the command's bars (85% and 70%) | 99.80% of lines, 94.61% of branches; 26 of 30 and 16 of 20 mutants caught | 99.79%, 99.75%; 30 of 30, 20 of 20 |
 
-Power on the bench workload is 88.7 mW at TT, 65.1 mW of it in the SRAMs.
+The idle figures are the project's own (`make idle-power`): the final netlist
+runs idle for 2,000 cycles after init with both clocks running, and its
+activity is read at TT with the sign-off run's extraction. They leave out the
+3 mW for each SRAM that sign-off adds on the workload (`runs/power-01.rst`).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 4757ae8. The sign-off command does not
-write its record in a release run, since a release compares its figures with
-`runs/signoff.csv`. Run signoff-04 therefore ran `make signoff` from a clean
-checkout of commit 7f54413 (synthesis, layout, hand-off views and own checks
-in 32 minutes), then the sign-off command with `--record` on that build (62
-minutes), and, after commit 4757ae8 had committed the record, with
-`--release` on the same build. Commit 4757ae8 changed nothing but `runs/`.
-To repeat the release from a clean checkout:
+| Release | Commit | Built from | Run | What it holds |
+|---|---|---|---|---|
+| 1.1 | 5172d3b | 2ed7b70 | signoff-05 | clock gating throughout (79.2% of flops), the output buffers loaded only when a word is sent, the ECO's hold round limited to ends that miss, 1,397 hold cells, 82.8 mW on the workload |
+| 1.0 | 4757ae8 | 7f54413 | signoff-04 | the first signed-off block: 50.4% of flops gated, 1,695 hold cells, 88.7 mW on the workload |
+
+Between the two releases the RTL changed once (commit 1f35579): every
+register group of four or more flops that holds its value on one enable now
+sits behind a clock gate, with a reset group gated on its load condition or
+its reset, and the output buffers load only when a word is offered. The
+ports act as in release 1.0 in every cycle, and only the data pins while
+their valid is low may differ, which the interface note leaves free
+(`make equiv-base` proves this against the release 1.0 RTL). The ECO's hold
+round now mends only ends that miss its margin (run hold-02). The outline,
+pins, constraints and views are unchanged; the committed abstract is equal.
+
+The sign-off command does not write its record in a release run, since a
+release compares its figures with `runs/signoff.csv`. Each release was
+therefore made in three steps: `make signoff` from a clean checkout of the
+build commit (synthesis, layout, hand-off views, the sign-off command with
+`--record`, and every own check), a commit of the record alone, and the
+sign-off command with `--release` on the same build. To repeat a release from
+a clean checkout of its commit:
 
     make signoff SIGNOFF_FLAGS="--release -j 12"
+
+Release 1.0 is rebuilt the same way from a checkout of commit 4757ae8.
 
 Signed off: the RTL and its bench, the synthesized and routed netlists, the
 routed and filled GDS, the constraints of both modes, and every check of the
 sign-off command at SS, TT and FF. The project's own checks cover the
 floorplan, the clock tree and SRAM leads, scan shift through all 16 chains,
 the four-state reset, the stage margins, the SLVT share, the RC correlation
-at the global-route checkpoint, clock gating and the equivalence of the final
-netlist with the RTL.
+at the global-route checkpoint, clock gating and its enables' timing, the
+equivalence of the final netlist with the RTL, and the equivalence of the
+synthesized netlist with the release 1.0 RTL.
 
 The hand-off views are written by `make handoff` into `build/handoff/`, and
 `make signoff` writes them too. Each is read back by an open tool before the
@@ -116,45 +141,59 @@ Not judged in full:
   and the SRAM power, are estimates with a 10% derate.
 - The sign-off command's comparison of the RTL with the final netlist rests
   on 20,000 random cycles for 12 of 59,440 compare points
-  (`u_low_water.sum[10]` to `sum[12]` and 9 more). In run signoff-04 the
-  equivalence checker proved the final netlist equal to the RTL at every
-  output and SRAM pin after reset (`make equiv-final`), with registers not
-  paired one to one, so those registers are proved through what they drive
-  and not as points.
+  (`u_low_water.sum[10]` to `sum[12]` and 9 more). The equivalence checker
+  proves the final netlist equal to the RTL at every output and SRAM pin
+  after reset (`make equiv-final`), with registers not paired one to one,
+  so those registers are proved through what they drive and not as points.
 - The hand-off SDC holds one corner for each bound (SS for setup, FF for
   hold), and the timing views have an ideal clock edge at the clock ports.
-
-Open items: none. `signoff/pending` is empty, and the weaknesses below miss no target.
 
 ## Status
 
 Closed:
-- the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`), the correlation note (`doc/correlation.rst`)
-  and the integration note (`doc/integration.rst`);
-- the full RTL, frozen, with its reference model and the twelve-run
-  self-checking bench, in Verilator and in the four-state simulator;
+- the specification (`doc/plan.rst`, `doc/interface.rst`), the review tables
+  (`doc/design_review.rst`, with the clock-gating review), the correlation
+  note (`doc/correlation.rst`) and the integration note (`doc/integration.rst`);
+- the full RTL with its reference model and the twelve-run self-checking
+  bench (locked), in Verilator and in the four-state simulator;
 - the flow from synthesis to GDS: floorplan, power grid, scan, placement,
   clock tree with the chains stitched again by clock leaf, routing, ECO,
   fill, final report on the open extraction, and GDS, each a script and a
   checkpoint;
-- the closure work, each with its run record: hold repair cut from 9,585 to
-  1,695 cells by stitching the chains again by clock leaf and deriving the
-  hold margin (hold-01), the flow's timer equal to sign-off's on the same
-  block (timer-01, route-03), the RC check at the flow's own global-route
-  checkpoint (rc-01), and every SRAM lead 3 ps inside its window (sram-01);
-- the hand-off views with their read-backs, and release 1.0 (signoff-04).
+- the closure work of release 1.0, each with its run record (hold-01,
+  timer-01, rc-01, sram-01, route-03), and release 1.0 (signoff-04);
+- release 1.1: clock gating throughout (gating-01), the hold cells sorted by
+  kind and the ECO's padding stopped (hold-02), the power on the workload and
+  idle before and after (power-01), and the release itself (signoff-05).
+
+Open, none of them a target miss:
+- Eight mutants of the new draw survive (26 of 30 and 16 of 20 caught, over
+  the bars of 85% and 70%). Four change nothing that a port can show: a gate
+  term stuck high, a load condition stuck high behind a gate that opens only
+  on it, the reset of registers read only with their own valid, and a reset
+  value replaced by itself. The other four were not traced. The bench is
+  locked, and each mutant is listed with its place in `signoff/pending`.
+- Branch coverage fell from 99.75% to 94.61%. 22 of the 23 branches missed
+  are the else arms of load conditions kept inside gated registers, whose
+  gate opens only on that condition or the reset, so in functional mode the
+  arm is never taken (`coverage/uncovered.txt` of the sign-off run).
 
 Weaknesses that no target catches:
-- Hold repair still adds 1,695 cells. In run hold-01, 448 of the tree
-  stage's 798 sat on input ports, whose 0 ps minimum input delay from the
-  mean clock arrival needs them (`runs/hold-01.rst`). The ECO's 632 include
-  ends that the layout tool pads although they meet its 5 ps margin; the
-  release's cells were not sorted by path kind.
+- Hold repair adds 1,397 cells. 436 of the tree stage's 1,388 sit on input
+  ports, whose 0 ps minimum input delay from the mean clock arrival needs
+  them, and 691 on scan chain links, twice release 1.0's 367, because the
+  gates make the clock leaves smaller and more links cross from one leaf to
+  the next (`runs/hold-02.rst`). Ordering a chain's leaves by clock arrival
+  was not tried.
+- The tree stage's hold repair still pads ends that meet its margin narrowly;
+  how many cells that costs was not measured.
+- The power estimate of the plan read the clock-tree saving about twice too
+  high, since a gate takes its flops' place as a sink of the tree
+  (`runs/power-01.rst`).
 - The flow's timer takes a gate's inputs on one net as switching together,
   so it can read a path up to about 6 ps below sign-off where such a gate
   lies (`doc/correlation.rst`).
-- The RC estimate reads clock nets about 12% high and nets under 1 um about
+- The RC estimate reads clock nets about 13% high and nets under 1 um about
   10% high, which the layer values cannot remove (`doc/correlation.rst`).
 - At the tree stage an SRAM's first tap once measured 14 ps above what the
   same tap gave later in the same session (run route-03). The cause is not
@@ -164,10 +203,8 @@ Weaknesses that no target catches:
   chains, stitched again after the tree, are traced by the scan check.
 - The scan and four-state checks run without delays, and rely on the
   simulator's ordering of clock events (`tools/README.rst`).
-- Half of the flops are clock gated. Another 2,072 flops (10.7%) load whole
-  words on one enable but were not gated in the RTL, among them the core
-  ports' skid, delta-response and delta-push registers (`doc/plan.rst`,
-  Clock gating).
+- The idle power is the project's own measurement from one random start,
+  without glitches, and the SRAMs' idle power is their model's alone.
 
 ## Building
 
@@ -196,9 +233,12 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make hold-paths`, `make hold-margin` | hold at FF sorted by path kind before and after the tree stage's repair, and the hold margin's measurement from the tree estimate to sign-off |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back by an open tool |
 | `make handoff-faults` | the read-backs again on damaged views, each of which must fail |
-| `make signoff` | everything again from a clean tree, the hand-off views, then the sign-off command (recorded in `runs/signoff.csv`) and the project's own checks |
-| `make clock-gating` | the share of flops behind a clock gate in the final netlist, and a written reason for every ungated group that holds its value |
+| `make signoff` | everything again from a clean tree, the hand-off views, then the sign-off command (recorded in `runs/signoff.csv`) and the project's eleven own checks |
+| `make clock-gating` | the share of flops behind a clock gate in the final netlist (at least 70%), by unit, and a written reason for every ungated group that holds its value |
+| `make gate-enables` | setup into every clock gate's enable after placement, after the tree and on the final extraction, against the stage margins |
 | `make equiv-place`, `make equiv-final` | equivalence of the placed or the final netlist with the RTL |
+| `make equiv-base` | equivalence of the synthesized netlist with the RTL of release 1.0, each data output read as zero while its valid is low |
+| `make idle-power` | the final netlist idle for 2,000 cycles after init in the simulator, and its power at TT from that activity (`IDLE_SPEF` names the extraction) |
 
 The design is one flat level, so the sign-off command's setup and hold
 analysis is its flat timing. `build/` holds every result and is never
