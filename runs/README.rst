@@ -180,7 +180,7 @@ the command takes only without ``--record``) compares its own.
      - 13,499 and 13,665 um2
    * - `signoff-05 <signoff-05.rst>`_
      - 2ed7b70, clean checkout, ``make signoff``; release judged at
-       5172d3b
+       5172d3b, and again by a clean release build of 2331e22
      - whole sign-off run recorded, release run, every own check, hand-off
        views read back
      - +165.8 (sign-off, SS), +165.7 in the flow

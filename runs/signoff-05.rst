@@ -25,6 +25,14 @@ stood beside that clone, so its recording run reports the lock check as not
 applicable; the locked limits were put beside the clone before the release
 run, which compared them.
 
+The release was then repeated as the README gives it for a new user: a
+fresh clone of commit 2331e22, which adds only documents to 5172d3b, with an
+empty build folder and the locked limits beside it, and
+``make signoff SIGNOFF_FLAGS="--release -j 12"``. It ended
+``SIGNOFF PASS pba: 30 passed; not applicable: frozen, antenna, levels,
+faults``, with the lock and all 55 record items passing and every own check
+passing, in 71 minutes.
+
 Against release 1.0 (run signoff-04) the release holds the clock gating of
 run gating-01 and the ECO hold repair of run hold-02. Its power is in run
 power-01.

@@ -26,6 +26,8 @@ the release against that record with the sign-off command's `--release` flag
 them). The first release run was cut off when its machine stopped; the
 recording build was made again on a new machine, gave a record equal byte for
 byte to the committed one, and the release run on that build passed.
+A clean `make signoff SIGNOFF_FLAGS="--release -j 12"` of commit 2331e22,
+which adds only documents to 5172d3b, passed the same way.
 Every own check of the project and every read-back of the hand-off
 views passed too. Release 1.1 gates the clocks throughout: 79.2% of flops sit
 behind a gate, against 50.4% in release 1.0, and the block takes 25% less
