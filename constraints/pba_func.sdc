@@ -1,5 +1,21 @@
+# SPEED GRADE
+# One layout serves two grades: gclk at 1,176 ps (850 MHz) and at 1,000 ps
+# (1 GHz). The grade's period in ps comes from GCLK_PERIOD, which sign-off
+# gives each configuration as a mode variable and the flow as an environment
+# variable. Everything else in this file is the same for both grades.
+if {[info exists ::GCLK_PERIOD]} {
+    set gclk_period $::GCLK_PERIOD
+} elseif {[info exists ::env(GCLK_PERIOD)]} {
+    set gclk_period $::env(GCLK_PERIOD)
+} else {
+    error "GCLK_PERIOD is not set: give the grade's gclk period in ps"
+}
+if {$gclk_period ni {1176 1000}} {
+    error "GCLK_PERIOD is $gclk_period ps: the grades are 1176 and 1000 ps"
+}
+
 # CLOCKS
-create_clock -name gclk -period 1176 [get_ports gclk]
+create_clock -name gclk -period $gclk_period [get_ports gclk]
 create_clock -name eclk -period 2500 [get_ports eclk]
 set_clock_uncertainty -setup 35 [get_clocks {gclk eclk}]
 set_clock_uncertainty -hold 8 [get_clocks {gclk eclk}]
@@ -117,7 +133,7 @@ set_false_path -hold -from [get_ports {grst_n erst_n}]
 # gclk and eclk are asynchronous. Every crossing passes a two-flop synchronizer
 # or is data held still by a synchronized handshake, so each path needs only
 # to arrive within one gclk period, and hold has no meaning across the two.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks eclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks eclk] -to [get_clocks gclk]
+set_max_delay $gclk_period -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks eclk]
+set_max_delay $gclk_period -ignore_clock_latency -from [get_clocks eclk] -to [get_clocks gclk]
 set_false_path -hold -from [get_clocks gclk] -to [get_clocks eclk]
 set_false_path -hold -from [get_clocks eclk] -to [get_clocks gclk]

@@ -1,3 +1,17 @@
+# SPEED GRADE
+# The crossings' bound below is one functional gclk period of the grade, from
+# GCLK_PERIOD as in the functional constraints.
+if {[info exists ::GCLK_PERIOD]} {
+    set gclk_period $::GCLK_PERIOD
+} elseif {[info exists ::env(GCLK_PERIOD)]} {
+    set gclk_period $::env(GCLK_PERIOD)
+} else {
+    error "GCLK_PERIOD is not set: give the grade's gclk period in ps"
+}
+if {$gclk_period ni {1176 1000}} {
+    error "GCLK_PERIOD is $gclk_period ps: the grades are 1176 and 1000 ps"
+}
+
 # CLOCKS
 create_clock -name gclk -period 10000 [get_ports gclk]
 create_clock -name eclk -period 10000 [get_ports eclk]
@@ -91,7 +105,7 @@ set_false_path -hold -from [get_ports {grst_n erst_n}]
 # crossings, which stay asynchronous in shift as well. Each passes a two-flop
 # synchronizer or is data held still by a synchronized handshake, so it needs
 # only to arrive within one functional gclk period, and hold has no meaning.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks eclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks eclk] -to [get_clocks gclk]
+set_max_delay $gclk_period -ignore_clock_latency -from [get_clocks gclk] -to [get_clocks eclk]
+set_max_delay $gclk_period -ignore_clock_latency -from [get_clocks eclk] -to [get_clocks gclk]
 set_false_path -hold -from [get_clocks gclk] -to [get_clocks eclk]
 set_false_path -hold -from [get_clocks eclk] -to [get_clocks gclk]

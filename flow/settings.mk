@@ -12,6 +12,12 @@ export SC_LEF = $(SC_LEFS)
 export ADDITIONAL_LEFS = $(SRAM_LEF)
 export LIB_FILES = $(LIB_SS)
 
+# SPEED GRADE
+# gclk's period in ps, read by the functional and shift constraints. The flow
+# closes the one layout at the 1 GHz grade; the 850 MHz grade (1176) is timed
+# on the same layout.
+export GCLK_PERIOD = 1000
+
 # FLOORPLAN
 # The strip and band figures are the least that the floorplan accepts. The
 # core margin is four rows.

@@ -11,13 +11,17 @@ def = "$flow/6_final.def"
 gds = "$flow/6_final.gds"
 
 # MODES
+# The 850 MHz grade: gclk at 1,176 ps. The layout is closed at the 1 GHz
+# grade (signoff/pba_1000.toml) and timed here at this grade's period.
 [[mode]]
 name = "func"
 sdc = ["constraints/pba_func.sdc"]
+vars = { GCLK_PERIOD = "1176" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pba_shift.sdc"]
+vars = { GCLK_PERIOD = "1176" }
 
 # MACROS
 [[macro]]
