@@ -78,3 +78,18 @@ hold-margin: $(RESULTS_DIR)/6_final.rcx.spef $(RESULTS_DIR)/5_route.rcx.spef
 	@tclsh scripts/hold_margin.tcl $(REPORTS_DIR)/hold_4_cts_func.tsv $(REPORTS_DIR)/hold_5_route_func.tsv \
 	    $(REPORTS_DIR)/hold_6_final_func.tsv $(SIGNOFF_HOLD_FACTS) > $(REPORTS_DIR)/hold_margin.txt; status=$$?; \
 	cat $(REPORTS_DIR)/hold_margin.txt; exit $$status
+
+# SETUP PATHS BY CLASS
+# Endpoints under the window at the slow corner sorted by path class, at the
+# grade's period, with the facts of each class's worst path and the
+# read-modify-write loop measured whatever its slack. Not a check: it reads
+# the picture that decides where a fix goes.
+.PHONY: path-classes
+PATH_STAGE ?= 3_place
+PATH_WINDOW ?= 200
+PATH_MARGIN = $(if $(filter 3_place,$(PATH_STAGE)),$(SETUP_SLACK_MARGIN),$(if $(filter 4_cts%,$(PATH_STAGE)),$(CTS_SETUP_SLACK_MARGIN),$(ROUTE_SETUP_SLACK_MARGIN)))
+path-classes: $(RESULTS_DIR)/$(PATH_STAGE).odb scripts/path_classes.tcl
+	@mkdir -p $(LOG_DIR)
+	PATH_STAGE=$(PATH_STAGE) PATH_MARGIN=$(PATH_MARGIN) PATH_WINDOW=$(PATH_WINDOW) \
+	    $(call pnr_stage,path_classes_$(PATH_STAGE),scripts/path_classes.tcl) > /dev/null
+	@cat $(REPORTS_DIR)/path_classes_$(PATH_STAGE)_$(GCLK_PERIOD).txt | sed -n '1,16p'
