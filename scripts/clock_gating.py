@@ -9,6 +9,12 @@ from gate_netlist import BUFFER, CLOCK_GATE, INVERTER, Graph, Netlist, Unparsed,
 # of a counter that steps from its own value.
 FEEDBACK_LEVELS = 6
 
+# Synthesis names each register by the type that it inferred, and an enable in
+# that type (DFFE, SDFFE, SDFFCE, DFFSRE, ALDFFE) is a hold mux before D. Behind
+# a clock gate such a mux is needed only where the RTL's own load condition is
+# narrower than the gate's enable.
+ENABLE_TYPE = re.compile(r"\$_(DFF|SDFF|SDFFC|DFFSR|ALDFF)E_")
+
 
 def group_of(name):
     """A register's group: its name without bit or generate indices."""
@@ -161,6 +167,7 @@ def main():
         modules = defaultdict(Counter)
         groups = defaultdict(Counter)
         macros = Counter()
+        hold_muxes = Counter()
         for name, (master, pins) in graph.cells.items():
             model = graph.masters[master][0]["pins"]
             if CLOCK_GATE.match(master):
@@ -186,6 +193,9 @@ def main():
                 counts["gated"] += 1
                 counts["gated, holding"] += feedback
                 counts["gated, reset"] += reset
+                if feedback and ENABLE_TYPE.search(name):
+                    counts["gated, hold mux"] += 1
+                    hold_muxes[group] += 1
             else:
                 groups[group, clock]["flops"] += 1
                 groups[group, clock]["holding"] += feedback
@@ -212,6 +222,8 @@ def main():
             "holds their value" if kind == "holding" else "takes a reset",
             sum(counts["gated, " + kind] for counts in modules.values())))
 
+    lines.append("gated flops with a hold mux on D: %d, in %d groups" % (sum(hold_muxes.values()), len(hold_muxes)))
+
     lines += ["", "module                         flops   gated   share  ungated holding"]
     for module in sorted(modules):
         counts = modules[module]
@@ -226,6 +238,9 @@ def main():
     share = 100.0 * sum(gated.values()) / total
     if share < options.min_share:
         misses.append("%.1f%% of flops are gated, under the least share of %.1f%%" % (share, options.min_share))
+    lines += ["", "gated groups with a hold mux on D", "group                                                         flops"]
+    lines += ["%-60s %6d" % (group, count) for group, count in sorted(hold_muxes.items())]
+
     lines += ["", "ungated groups that hold their value through their D logic",
               "group                                                        clock   flops  holding  reason"]
     for (group, clock), counts in sorted(groups.items()):
