@@ -93,3 +93,19 @@ path-classes: $(RESULTS_DIR)/$(PATH_STAGE).odb scripts/path_classes.tcl
 	PATH_STAGE=$(PATH_STAGE) PATH_MARGIN=$(PATH_MARGIN) PATH_WINDOW=$(PATH_WINDOW) \
 	    $(call pnr_stage,path_classes_$(PATH_STAGE),scripts/path_classes.tcl) > /dev/null
 	@cat $(REPORTS_DIR)/path_classes_$(PATH_STAGE)_$(GCLK_PERIOD).txt | sed -n '1,16p'
+
+# STAGE MARGINS OF BOTH GRADES
+# The worst setup slack of each checkpoint at both grades' periods, from the
+# path class reports, against the stage margins.
+.PHONY: grade-margins
+GRADE_STAGES = 3_place 4_cts 6_final
+GRADE_PERIODS = 1000 1176
+grade-margins: $(RESULTS_DIR)/6_final.rcx.spef
+	@mkdir -p $(LOG_DIR)
+	@status=0; \
+	for period in $(GRADE_PERIODS); do for stage in $(GRADE_STAGES); do \
+	    spef=$$( [ $$stage = 6_final ] && echo $(RESULTS_DIR)/6_final.rcx.spef ); \
+	    $(MAKE) --no-print-directory path-classes PATH_STAGE=$$stage GCLK_PERIOD=$$period PATH_SPEF=$$spef \
+	        > $(LOG_DIR)/grade_margins_$${stage}_$$period.log 2>&1 || { tail -3 $(LOG_DIR)/grade_margins_$${stage}_$$period.log; status=1; }; \
+	done; done; \
+	tclsh scripts/grade_margins.tcl || status=1; exit $$status

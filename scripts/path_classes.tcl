@@ -165,6 +165,7 @@ foreach bank {0 1 2 3} {
 # REPORT
 set report [open $out.txt w]
 puts $report "setup paths by class at the slow corner, $stage, gclk $env(GCLK_PERIOD) ps, margin $margin ps, window $window ps: [llength $ends] endpoints in the window"
+puts $report [format "worst setup slack %.1f ps at the slow corner" [corner_slack slow max]]
 puts $report [format "%-16s %7s %6s %6s %6s %7s %6s %-9s %-10s %-10s %s" class worst under window levels wire_um fanout SL/L/R from to "worst endpoint"]
 foreach class [lsort -command {apply {{a b} {
     upvar classes classes
