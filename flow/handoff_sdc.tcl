@@ -2,7 +2,14 @@ source [file dirname [info script]]/common.tcl
 
 load_checkpoint 6_final
 set mode $env(HANDOFF_MODE)
-set source_sdc constraints/pba_$mode.sdc
+# A mode of the 1 GHz grade ends in 1000 (func1000, shift1000) and is written
+# from the same project SDC with gclk at 1,000 ps; the others are the 850 MHz
+# grade's.
+if {![regexp {^(func|shift)(1000)?$} $mode -> base grade]} {
+    stop "mode $mode is none of func, shift, func1000 and shift1000"
+}
+set ::env(GCLK_PERIOD) [expr {$grade eq "" ? 1176 : 1000}]
+set source_sdc constraints/pba_$base.sdc
 set out $env(HANDOFF_DIR)
 
 # ARRIVALS

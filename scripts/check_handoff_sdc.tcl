@@ -24,7 +24,14 @@ set role [need HANDOFF_ROLE]
 set dir [need HANDOFF_DIR]
 set mode [need HANDOFF_MODE]
 set handoff_sdc [need HANDOFF_SDC]
-set project_sdc constraints/pba_$mode.sdc
+# A mode of the 1 GHz grade ends in 1000 (func1000, shift1000) and reads the
+# same project SDC with gclk at 1,000 ps; the others are the 850 MHz grade's.
+if {![regexp {^(func|shift)(1000)?$} $mode -> base grade]} {
+    puts "MISS: mode $mode is none of func, shift, func1000 and shift1000"
+    exit 1
+}
+set ::env(GCLK_PERIOD) [expr {$grade eq "" ? 1176 : 1000}]
+set project_sdc constraints/pba_$base.sdc
 
 # FIGURES
 # One session of the open timer for each SDC and corner, set up as sign-off

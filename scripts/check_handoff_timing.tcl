@@ -161,7 +161,9 @@ close $channel
 read_liberty $dir/pba_$corner.lib
 read_verilog $wrapper
 link_design pba_wrapper
-create_clock -name gclk -period 1176 [get_ports gclk]
+# The model side takes the period of the flat side's SDC, which the flow's
+# grade sets.
+create_clock -name gclk -period [need GCLK_PERIOD] [get_ports gclk]
 create_clock -name eclk -period 2500 [get_ports eclk]
 set_clock_uncertainty -setup 35 [get_clocks {gclk eclk}]
 set_clock_uncertainty -hold 8 [get_clocks {gclk eclk}]

@@ -4,7 +4,9 @@
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES = func shift
+# The 850 MHz grade's modes keep release 1.1's names, and the 1 GHz grade's
+# end in 1000. Both are written from the same project SDC at their period.
+HANDOFF_MODES = func shift func1000 shift1000
 HANDOFF_TIMING_SDC = $(HANDOFF_WORK)/pba_func_timing.sdc
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,pba.gds pba.lef pba.v pba_pg.v pba.spef) \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/pba_$(corner).lib) \
@@ -63,7 +65,7 @@ $(HANDOFF_DIR)/pba_%.lib: flow/handoff_liberty.tcl $(RESULTS_DIR)/6_final.odb $(
 # count from, which the read-back's session with the project's SDC gives at
 # each corner.
 $(HANDOFF_DIR)/pba_%.sdc: export HANDOFF_MODE = $*
-$(HANDOFF_DIR)/pba_%.sdc: flow/handoff_sdc.tcl constraints/pba_%.sdc $(RESULTS_DIR)/6_final.odb \
+$(HANDOFF_DIR)/pba_%.sdc: flow/handoff_sdc.tcl $(SDC_FILE) constraints/pba_shift.sdc $(RESULTS_DIR)/6_final.odb \
     $(HANDOFF_WORK)/arrival_%_SS.txt $(HANDOFF_WORK)/arrival_%_TT.txt $(HANDOFF_WORK)/arrival_%_FF.txt
 	$(call stage,handoff_sdc_$*,flow/handoff_sdc.tcl)
 
@@ -102,7 +104,7 @@ $(HANDOFF_WORK)/sdc_%_project.txt $(HANDOFF_WORK)/arrival_%.txt: scripts/check_h
 	@$(call handoff_session,project)
 
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS TT FF,$(eval \
-    $(HANDOFF_WORK)/sdc_$(mode)_$(corner)_project.txt: constraints/pba_$(mode).sdc)$(eval \
+    $(HANDOFF_WORK)/sdc_$(mode)_$(corner)_project.txt: constraints/pba_$(mode:%1000=%).sdc)$(eval \
     $(HANDOFF_WORK)/sdc_$(mode)_$(corner)_handoff.txt: $(HANDOFF_DIR)/pba_$(mode).sdc)))
 
 $(HANDOFF_WORK)/sdc_%.ok: export HANDOFF_ROLE = compare
