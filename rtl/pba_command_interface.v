@@ -81,7 +81,7 @@ module pba_command_interface (
   always @(posedge threshold_clock) begin
     if (!rst_n) begin
       threshold <= 14'd512;
-    end else if (threshold_write) begin
+    end else begin
       threshold <= in_data[13:0];
     end
   end
@@ -157,15 +157,11 @@ module pba_command_interface (
   );
 
   always @(posedge skid_clock0) begin
-    if (skid_write0) begin
-      skid_word0 <= in_data;
-    end
+    skid_word0 <= in_data;
   end
 
   always @(posedge skid_clock1) begin
-    if (skid_write1) begin
-      skid_word1 <= in_data;
-    end
+    skid_word1 <= in_data;
   end
 
   // As at the core ports, a high ready is counted as a transfer.
@@ -212,9 +208,7 @@ module pba_command_interface (
   end
 
   always @(posedge head_clock) begin
-    if (head_fill) begin
-      head_data <= second_valid ? second_data : head_word;
-    end
+    head_data <= second_valid ? second_data : head_word;
   end
 
   always @(posedge clk) begin
@@ -227,9 +221,7 @@ module pba_command_interface (
 
   // load is only high while second_valid is low
   always @(posedge second_clock) begin
-    if (load) begin
-      second_data <= head_word;
-    end
+    second_data <= head_word;
   end
 
   assign cmd_out_valid = head_valid_q;

@@ -164,16 +164,14 @@ module pba_core_port #(
     .gated_clk   (skid_clock1)
   );
 
+  // Each word's gate opens only on its own write, so the word loads whenever
+  // it is clocked and needs no hold of its own behind the gate.
   always @(posedge skid_clock0) begin
-    if (skid_write0) begin
-      skid_word0 <= in_entry;
-    end
+    skid_word0 <= in_entry;
   end
 
   always @(posedge skid_clock1) begin
-    if (skid_write1) begin
-      skid_word1 <= in_entry;
-    end
+    skid_word1 <= in_entry;
   end
 
   // The ready register cannot see whether the word shown with it is taken,
@@ -206,11 +204,9 @@ module pba_core_port #(
   );
 
   always @(posedge push_clock) begin
-    if (dispatch_delta) begin
-      delta_push_page <= head_word[25:13];
-      delta_push_value <= (head_opcode == 2'd1) ? 8'hff : head_word[33:26];  // RELEASE is -1
-      delta_push_tag <= head_word[7:0];
-    end
+    delta_push_page <= head_word[25:13];
+    delta_push_value <= (head_opcode == 2'd1) ? 8'hff : head_word[33:26];  // RELEASE is -1
+    delta_push_tag <= head_word[7:0];
   end
 
   // ALLOC QUEUE
@@ -272,13 +268,11 @@ module pba_core_port #(
     .gated_clk   (front_clock)
   );
 
+  // The gate opens on a shift or a fill, which never come together (a shift
+  // needs more than one entry, a fill at most one), so the register picks
+  // between the two and needs no hold.
   always @(posedge front_clock) begin
-    if (front_shift) begin
-      alloc_front <= alloc_second;
-    end
-    if (front_fill) begin
-      alloc_front <= alloc_entry_in[11:8];
-    end
+    alloc_front <= front_fill ? alloc_entry_in[11:8] : alloc_second;
   end
 
   wire [7:0]  alloc_tag = alloc_entry[alloc_read][7:0];
@@ -331,37 +325,22 @@ module pba_core_port #(
     end
   endgenerate
 
+  // A word's gate opens on its write or on a pop, so the word takes the new
+  // entry on its write and its neighbour otherwise, and needs no hold.
   always @(posedge done_clock[0]) begin
-    if (done_pop) begin
-      done_word0 <= done_word1;
-    end
-    if (done_write[0]) begin
-      done_word0 <= done_in;
-    end
+    done_word0 <= done_write[0] ? done_in : done_word1;
   end
 
   always @(posedge done_clock[1]) begin
-    if (done_pop) begin
-      done_word1 <= done_word2;
-    end
-    if (done_write[1]) begin
-      done_word1 <= done_in;
-    end
+    done_word1 <= done_write[1] ? done_in : done_word2;
   end
 
   always @(posedge done_clock[2]) begin
-    if (done_pop) begin
-      done_word2 <= done_word3;
-    end
-    if (done_write[2]) begin
-      done_word2 <= done_in;
-    end
+    done_word2 <= done_write[2] ? done_in : done_word3;
   end
 
   always @(posedge done_clock[3]) begin
-    if (done_write[3]) begin
-      done_word3 <= done_in;
-    end
+    done_word3 <= done_in;
   end
 
   wire [7:0]  done_tag = done_word0[7:0];
@@ -399,7 +378,7 @@ module pba_core_port #(
   always @(posedge quota_clock) begin
     if (!rst_n) begin
       quota <= 16'hffff;
-    end else if (quota_write) begin
+    end else begin
       quota <= config_value;
     end
   end
@@ -523,9 +502,7 @@ module pba_core_port #(
   end
 
   always @(posedge head_clock) begin
-    if (head_fill) begin
-      head_data <= second_valid ? second_data : response;
-    end
+    head_data <= second_valid ? second_data : response;
   end
 
   always @(posedge clk) begin
@@ -538,9 +515,7 @@ module pba_core_port #(
 
   // load is only high while second_valid is low
   always @(posedge second_clock) begin
-    if (load) begin
-      second_data <= response;
-    end
+    second_data <= response;
   end
 
   assign rsp_valid = head_valid_q;

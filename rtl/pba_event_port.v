@@ -56,9 +56,7 @@ module pba_event_port (
   );
 
   always @(posedge data_clock) begin
-    if (offer) begin
-      data_q <= event_data;
-    end
+    data_q <= event_data;
   end
 
   assign evt_valid = valid_q;

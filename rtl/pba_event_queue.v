@@ -104,9 +104,7 @@ module pba_event_queue (
   );
 
   always @(posedge data_clock) begin
-    if (pop) begin
-      event_data <= entry[read_index];
-    end
+    event_data <= entry[read_index];
   end
 
 endmodule

@@ -257,7 +257,7 @@ module pba_free_list_bank #(
   always @(posedge pop_control_clock) begin
     if (!rst_n)
       core_pointer <= 3'd0;
-    else if (pop)
+    else
       core_pointer <= grant_core + 3'd1;
   end
 
@@ -310,7 +310,7 @@ module pba_free_list_bank #(
       pop_core <= 3'd0;
       pop_size <= 3'd0;
       pop_from_stack <= 1'b0;
-    end else if (pop) begin
+    end else begin
       pop_core <= grant_core;
       pop_size <= pop_count;
       pop_from_stack <= pop_stack;
@@ -358,7 +358,7 @@ module pba_free_list_bank #(
     if (!rst_n) begin
       refill_rsp_core <= 3'd0;
       refill_rsp_count <= 3'd0;
-    end else if (pop_valid) begin
+    end else begin
       refill_rsp_core <= pop_core;
       refill_rsp_count <= pop_size;
     end

@@ -70,7 +70,7 @@ module pba_grant_cache #(
   always @(posedge level_clock) begin
     if (!rst_n) begin
       refill_level <= DEPTH_VALUE;
-    end else if (level_write) begin
+    end else begin
       refill_level <= (config_value < 6'd4) ? 6'd4 : (config_value > DEPTH_VALUE) ? DEPTH_VALUE : config_value;
     end
   end

@@ -29,7 +29,7 @@ module pba_init_sequencer (
   always @(posedge step_clock) begin
     if (!rst_n)
       step <= 9'd0;
-    else if (!init_done)
+    else
       step <= step + 9'd1;
   end
 

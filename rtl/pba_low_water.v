@@ -44,6 +44,7 @@ module pba_low_water (
   reg [7:0]  flushed_q;
   reg [87:0] count;
   reg [13:0] sum;
+  reg [13:0] count_sum;                  // the sum of count, below
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -59,8 +60,56 @@ module pba_low_water (
       ack_q <= ack_pulse;
       flushed_q <= flush_done;
       count <= bank_free_count;
-      sum <= {3'd0, count[10:0]} + {3'd0, count[21:11]} + {3'd0, count[32:22]} + {3'd0, count[43:33]} + {3'd0, count[54:44]} + {3'd0, count[65:55]} + {3'd0, count[76:66]} + {3'd0, count[87:77]};
+      sum <= count_sum;
     end
+  end
+
+  // SUM OF THE EIGHT BANK COUNTS
+  // The eight counts are reduced to two by four rows of carry-save adders,
+  // and the two are added by a parallel-prefix adder, so that the sum takes
+  // about ten gate levels instead of a chain of ripple adders. Each count is
+  // at most 1,024 (11 bits), so the sum fits 14 bits and every row may drop
+  // what carries out of bit 13.
+  function [27:0] carry_save;  // {carry, sum} of three 14-bit words
+    input [13:0] x;
+    input [13:0] y;
+    input [13:0] z;
+    begin
+      carry_save = {((x & y) | (x & z) | (y & z)) << 1, x ^ y ^ z};
+    end
+  endfunction
+
+  wire [13:0] term [0:7];
+  genvar b;
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : g_term
+      assign term[b] = {3'd0, count[b*11 +: 11]};
+    end
+  endgenerate
+
+  wire [27:0] row1_a = carry_save(term[0], term[1], term[2]);
+  wire [27:0] row1_b = carry_save(term[3], term[4], term[5]);
+  wire [27:0] row2_a = carry_save(row1_a[13:0], row1_a[27:14], row1_b[13:0]);
+  wire [27:0] row2_b = carry_save(row1_b[27:14], term[6], term[7]);
+  wire [27:0] row3 = carry_save(row2_a[13:0], row2_a[27:14], row2_b[13:0]);
+  wire [27:0] row4 = carry_save(row3[13:0], row3[27:14], row2_b[27:14]);
+
+  // Kogge-Stone carries over the last two words
+  reg  [13:0] generate_bits;
+  reg  [13:0] propagate_bits;
+  integer     step;
+  integer     bit_index;
+
+  always @* begin
+    generate_bits = row4[13:0] & row4[27:14];
+    propagate_bits = row4[13:0] | row4[27:14];
+    for (step = 1; step < 14; step = step * 2) begin
+      for (bit_index = 13; bit_index >= step; bit_index = bit_index - 1) begin
+        generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - step]);
+        propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - step];
+      end
+    end
+    count_sum = (row4[13:0] ^ row4[27:14]) ^ {generate_bits[12:0], 1'b0};
   end
 
   // SEQUENCER
@@ -164,7 +213,7 @@ module pba_low_water (
       acked <= 8'd0;
     end else if (acked_clear) begin
       acked <= 8'd0;
-    end else if (acked_load) begin
+    end else begin
       acked <= acked_next;
     end
   end
@@ -181,7 +230,7 @@ module pba_low_water (
       flushed <= 8'd0;
     end else if (flushed_clear) begin
       flushed <= 8'd0;
-    end else if (flushed_load) begin
+    end else begin
       flushed <= flushed_next;
     end
   end

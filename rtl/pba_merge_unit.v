@@ -218,7 +218,7 @@ module pba_merge_unit (
         if (!rst_n) begin
           queue_write_pointer[queue] <= 2'd0;
           core_pointer[queue] <= 3'd0;
-        end else if (take[queue]) begin
+        end else begin
           queue_write_pointer[queue] <= queue_write_pointer[queue] + 2'd1;
           core_pointer[queue] <= take_core[queue] + 3'd1;
         end
