@@ -103,4 +103,32 @@ equiv-base: $(EQUIV_BASE_NETLIST) scripts/equiv_wrapper.py tools/eqcheck/job_bas
 	    grep 'Verdict' $(EQUIV_BASE_DIR)/eqcheck.out || tail -20 $(EQUIV_BASE_DIR)/eqcheck.out; \
 	    echo "equiv-base: release 1.0 RTL ($(EQUIV_BASE)) against $(EQUIV_BASE_NETLIST), exit $$status"; exit $$status
 
+
+# EQUIVALENCE WITH RELEASE 1.1
+# The synthesized netlist is compared with the RTL of release 1.1, port for
+# port and cycle for cycle, with no output masked: the 1 GHz work keeps every
+# port as release 1.1 has it. Registers need not pair one to one, so the job is
+# that of the release 1.0 comparison. The netlist equals the current RTL by
+# make equiv, so a pass says that the current RTL acts as release 1.1 at every
+# port. Only exit 0 passes; an undecided point ends with another code.
+EQUIV_PREVIOUS ?= 5172d3b
+EQUIV_PREVIOUS_NETLIST ?= $(SYNTH_DIR)/pba.v
+EQUIV_PREVIOUS_DIR = $(realpath build)/equiv/previous
+
+.PHONY: equiv-previous
+equiv-previous: $(EQUIV_PREVIOUS_NETLIST) tools/eqcheck/job_base.yaml
+	rm -rf $(EQUIV_PREVIOUS_DIR)
+	mkdir -p $(EQUIV_PREVIOUS_DIR)/in $(EQUIV_PREVIOUS_DIR)/base
+	git archive $(EQUIV_PREVIOUS) rtl design.json | tar -x -C $(EQUIV_PREVIOUS_DIR)/base
+	cd $(EQUIV_PREVIOUS_DIR)/base && gatesyn ref --top $(TOP) $(addprefix --lib ,$(realpath $(SS_LIBS))) --threads 4 \
+	    --remove-port scan_out --findings $(EQUIV_PREVIOUS_DIR)/in/ref.findings -o $(EQUIV_PREVIOUS_DIR)/in/ref.v \
+	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	    > $(EQUIV_PREVIOUS_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_PREVIOUS_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck/prepare_netlist.py $(TOP) $(EQUIV_PREVIOUS_NETLIST) $(EQUIV_PREVIOUS_DIR)/in/net.v scan_out \
+	    --drop-cells='TAPCELL_*,FILLER*,DECAP*'
+	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@TOP@|$(TOP)|' \
+	    tools/eqcheck/job_base.yaml > $(EQUIV_PREVIOUS_DIR)/job.yaml
+	cd $(EQUIV_PREVIOUS_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	    grep 'Verdict' $(EQUIV_PREVIOUS_DIR)/eqcheck.out || tail -20 $(EQUIV_PREVIOUS_DIR)/eqcheck.out; \
+	    echo "equiv-previous: release 1.1 RTL ($(EQUIV_PREVIOUS)) against $(EQUIV_PREVIOUS_NETLIST), exit $$status"; exit $$status
 endif
