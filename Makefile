@@ -148,8 +148,11 @@ check-clock: $(CLOCK_CHECK_DEF)
 # block's own checks all run, and the target fails if any of them fails. The
 # hand-off views are written first, since sign-off compares the committed
 # abstract with the one just built.
-OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins check-vt rc-check clock-gating gate-enables \
-    equiv-final equiv-base
+# Both speed grades are signed off on the one build: pba at 850 MHz and
+# pba_1000 at 1 GHz, one whole run after the other.
+OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins grade-margins check-vt rc-check \
+    clock-gating gate-enables equiv-final equiv-base equiv-previous
+SIGNOFF_CONFIGS = pba pba_1000
 SIGNOFF_FLAGS ?= --record -j 12
 
 signoff:
@@ -157,7 +160,7 @@ signoff:
 	$(MAKE) gds
 	status=0; \
 	$(MAKE) -j $(HANDOFF_JOBS) handoff NUM_CORES=1 || status=1; \
-	signoff run $(SIGNOFF_FLAGS) signoff/pba.toml || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do signoff run $(SIGNOFF_FLAGS) signoff/$$config.toml || status=1; done; \
 	for check in $(OWN_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
