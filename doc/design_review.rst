@@ -222,3 +222,90 @@ interface note now carries each fix.
      - minor
      - Commit named; 50.4% of all flops, 50.5% of ``gclk`` flops.
      - none (document)
+
+1 GHz grade review
+------------------
+
+The section "The 1 GHz speed grade" of the plan was read against the
+requirements and the interface note by a reader with no part in it, with
+the RTL at hand and nothing run. The RTL changes that the section describes
+were not yet in the tree that it read, so it judged them from the text. The
+cases below held for the section as first written. The plan, the interface
+note or the run records now carry each answer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 37 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Without the hold mux on ``head_data``, ``rsp_ready`` (and
+       ``cmd_out_ready``) reach only the gate's enable, whose clock is early.
+       The section judged gate enables at placement only, with ideal clocks.
+     - serious
+     - Gate enables are judged at the placement, tree and final checkpoints
+       at 1,000 ps, and their figures are given for each.
+     - ``make gate-enables`` (run speed-02), ``pba_1000`` setup
+   * - A carry-save row narrower than 14 bits would drop the carry of 8,192
+       after init, read a sum of 0 and start a false LOW_WATER round.
+     - serious
+     - Every row and the final adder are 14 bits wide. The new RTL is proven
+       equal to release 1.1's at every port.
+     - ``make equiv-previous``; ``lowwater`` and ``greset``
+   * - Run speed-01 already met every margin, and speed-02 is lower after the
+       tree and after routing, so the changes add risk without a gain shown.
+     - moderate
+     - The changes are made for depth and for the hold muxes that release
+       1.1's review found, not for slack. The repair stops at each margin,
+       so slack above it is not a figure that the flow aims at.
+     - ``make grade-margins`` (runs speed-01 and speed-02)
+   * - The loop's 670 ps budget did not say whether it holds the 5% OCV, and
+       its slack rests on the SRAM's typical view plus 10%.
+     - moderate
+     - The budget is stated with OCV, and about 638 ps before it. The slack is
+       marked as an estimate by the typical view.
+     - ``make path-classes`` (the loop's row), ``pba_1000`` setup
+   * - A 2.0 ns input delay on the resets exceeds both periods, and the
+       synchronized reset into every unit and into the gates' ``!rst_n``
+       enables was not a listed class.
+     - moderate
+     - The resets keep their ``set_max_delay`` bound of 2.3 ns past the mean
+       arrival, the same in both grades. Paths from the reset synchronizers
+       fall in the reset and gate-enable classes.
+     - ``make path-classes``, ``pba_1000`` setup and sdc checks
+   * - Only the SRAM power was scaled for IR drop, while the logic and tree
+       power rise with the frequency too.
+     - moderate
+     - Sign-off's IR and power checks take each grade's own period, and both
+       figures are given.
+     - ``pba`` and ``pba_1000`` power and IR checks
+   * - Hand-off views per grade were not stated, the interface note listed
+       ``gclk`` at 850 MHz only, and the port window was given as 59 ps.
+     - moderate
+     - One SDC for each grade and mode goes out with one Liberty a corner.
+       The note gives both frequencies. The window is 5% of each period.
+     - ``make handoff``, ``pba_1000`` clock checks
+   * - SLVT share, hold cells, utilization and correlation had no figure for
+       the new build.
+     - moderate
+     - Each is given in the run records of the new build.
+     - ``make check-vt``, ``make hold-paths``, ``make rc-check``
+   * - The bound on the eclk to gclk crossings, and why it follows the gclk
+       period, were not given.
+     - minor
+     - Both directions take one gclk period of the grade, and the plan says
+       why.
+     - sign-off crossing and exception checks of both grades
+   * - Shift mode was not mentioned.
+     - minor
+     - Shift keeps its 10 ns clocks in both grades, and only the crossings'
+       bound follows the grade.
+     - sign-off hold in shift mode of both grades
+   * - Whether the proof against release 1.1 is bounded was not said.
+     - minor
+     - The checker's verdict covers every cycle after the four reset cycles,
+       not a bounded number, and its own proof checker accepts its
+       certificate. The reset cycles themselves are not compared.
+     - ``make equiv-previous``; ``make check-xprop`` on the new netlist

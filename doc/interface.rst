@@ -17,7 +17,7 @@ Every port but ``evt_*`` is timed on ``gclk``. ``N`` runs from 0 to 7.
 ==================== ====== ======= ========================================================
 Port                 Dir    Width   Function
 ==================== ====== ======= ========================================================
-``gclk``             in     1       main clock, 850 MHz
+``gclk``             in     1       main clock, 850 MHz, or 1 GHz in the faster grade
 ``eclk``             in     1       event clock, 400 MHz, asynchronous to ``gclk``
 ``grst_n``           in     1       ``gclk`` domain reset, active low, asynchronous at the pin
 ``erst_n``           in     1       ``eclk`` domain reset, active low, asynchronous at the pin

@@ -61,9 +61,9 @@ Reference bank
   grant never touches the reference banks. The bank reads in one cycle and
   writes in the next, so it takes one delta every other cycle. Banks 0 and 2
   start on even cycles and banks 1 and 3 on odd cycles, so at most two pages
-  are freed in any cycle. The loop from SRAM read data through slot select,
-  8-bit add, zero detect and write-back mux to SRAM write data lies in one
-  cycle at the macro's pins and is not pipelined.
+  are freed in any cycle. The loop from SRAM read data through an 8-bit add
+  for each slot, zero detect, slot select and write-back mux to SRAM write
+  data lies in one cycle at the macro's pins and is not pipelined.
 
 Init
   After a ``gclk`` reset the init sequencer writes all 256 words of every bank
@@ -232,7 +232,8 @@ latency and the core-port paths are not retimed.
   input, and hold buffers go on the flop-launched branches, never on the
   read-modify-write loop.
 - Port registers sit within 30 ps of the mean ``gclk`` arrival at every corner,
-  inside the 59 ps (5% of the period) that sign-off allows.
+  inside the 5% of the period that sign-off allows (59 ps at 850 MHz, 50 ps
+  at 1 GHz).
 - LVT is named first in synthesis, so flops and clock buffers are LVT, and the
   SLVT share stays under its cap of 28% of cells.
 
@@ -432,6 +433,120 @@ reset inputs                   2.0 ns outside, counted from the mean clock arriv
 
 The block is one flat level, so the sign-off command's own setup and hold
 analysis is its flat timing, and no separate flat timing run exists.
+
+The 1 GHz speed grade
+---------------------
+
+The binning cores of the GPU's faster part run at 1 GHz, and this block runs
+with them. We close one RTL and one routed layout at 1,000 ps and sign it off
+twice on the same build: as ``pba`` under the 850 MHz limits and as
+``pba_1000`` under the 1 GHz limits. Parts are sorted at test. The outline,
+pins, layers, macros, modes, clocks and port names stay, and the abstract in
+``views/pba.lef`` is unchanged, so the top sees a drop-in block.
+
+One SDC serves both grades. ``GCLK_PERIOD`` gives gclk's period in ps, 1,176
+or 1,000, and the bound on the gclk to eclk crossings follows it. Sign-off
+sets it for each configuration, and the flow closes the layout at 1,000 ps.
+The outside delays stay in picoseconds, because the cores and the front end
+are the same silicon and are sorted with the block. The stage margins stay
+too, since the skew, estimate error and detours that they cover do not
+shrink with the period.
+
+=============================== ======================== ========================
+Path                            1 GHz                    850 MHz
+=============================== ======================== ========================
+reg to reg, less 35 ps          965 ps with OCV          1,141 ps with OCV
+core port input, inside         465 ps (500 outside)     641 ps
+core port output, inside        435 ps (530 outside)     611 ps
+command stream, inside          555 ps (410 outside)     731 ps
+event port (eclk, 400 MHz)      1,465 ps (1.0 ns out)    1,465 ps
+read-modify-write loop, logic   670 ps at SS, with OCV   846 ps at SS, with OCV
+steal and cross-width refill    871 ps after placement   1,047 ps after placement
+crossings, both directions      1,000 ps                 1,176 ps
+reset inputs                    2.0 ns outside, 300 ps   same
+                                of wire to the first
+                                stage
+IR drop, 2% a rail              3.53 mW a SRAM           3 mW a SRAM
+=============================== ======================== ========================
+
+The loop's logic budget is the period less the uncertainty, the SRAM's clock
+to data (218 ps) and setup (50 ps), both plus 10% for its typical-only view.
+Its cells carry the 5% late derate inside that budget, so about 638 ps of
+logic and wire fit at SS before the derate. The SRAM figures come from its
+typical view, so the loop's slack is an estimate by as much as that view is
+off at SS.
+The steal crossing's budget is the reg-to-reg budget less the placement
+margin, for logic and about 250 um of repeated wire together. The bound on
+the gclk and eclk crossings, both ways, is one gclk period of the grade, so
+each crossing's data settles within one cycle of the faster clock before a
+synchronized flag can take it. Shift mode keeps its 10 ns clocks in both
+grades, and only that bound follows the grade there. SRAM power scales with the
+clock frequency (3 mW x 1,176 / 1,000).
+
+Paths at 1 GHz before any change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's RTL and flow, with gclk at 1,000 ps, scan flops, clock gates,
+OCV and uncertainty in, met every stage margin (run speed-01). Synthesis and
+the placement repair aim at the SDC's period, so no endpoint was left under
+the 94 ps margin after placement. The worst classes:
+
+================= ====== ====== ====== ===== ====================================
+Class             Worst  Ends   Levels Wire  Cause, and the change planned
+                  (ps)   < 200         (um)
+================= ====== ====== ====== ===== ====================================
+refill crossbar   123.7  26     20     122   strip counts to a cache's refill
+                                             count, 60 um apart; no change
+core port logic   125.2  85     18     22    the headroom update; no change
+delta buffer      137.2  46     16     66    credits from the entry flags; no
+                                             change
+read-modify-write 152.0  144    14     36    516 ps of logic against 670 ps;
+                                             no change
+low-water sum     152.5  4      24     25    ripple adders over the eight
+                                             counts; carry-save rows
+core port input   179.5  12     7      119   ``rsp_ready`` into the output
+                                             register's hold mux; drop the hold
+reset             197.0  1      1      63    the 2.3 ns bound; no change
+================= ====== ====== ====== ===== ====================================
+
+Steals, the command stream, gate enables, SRAM address and data and the core
+port outputs had no endpoint under 200 ps of slack. Paths from the reset
+synchronizers, into every unit and into the gates' reset enables, fall in
+the reset and gate-enable classes, and only the pin's own bound was among
+them. After the tree the
+worst slack was 71.5 ps against 47, and after routing 87.8 ps against 0. The
+850 MHz margins of the same build were 197.0, 178.0 and 196.0 ps.
+
+The read-modify-write loop took 848 ps at placement with the SRAM's setup and
+the uncertainty (758 ps from the SRAM clock to its write data), against about
+918 ps estimated. Its adder is
+already one a slot, so the slot mux sits after it, and no change is needed.
+
+Changes for the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+- The low-water sum reduces the eight counts with four rows of carry-save
+  adders and adds the last two words with a Kogge-Stone adder: 17 cell
+  levels instead of 24. The ``sum`` register and its timing are unchanged.
+- 32 gated groups kept their own load condition behind a gate whose enable
+  is that same condition (such as ``skid_word0`` and ``skid_word1`` in the
+  core port), or picked between two sources whose conditions make up the
+  enable. They now load, or pick, without a hold. The gated flops with a
+  hold mux fall from 4,579 to 1,504; the 14 groups left (the delta buffer's
+  entry flags, the quota counter, the cache's pointers and active bank) pick
+  on a narrower condition than their gate.
+- No register moved. The synthesized netlist is proven equal to release
+  1.1's RTL at every port (``make equiv-previous``).
+- The floorplan, region guides and clock structure are unchanged, because no
+  class misses for wire. Vt is left to the flow's repair at each stage.
+
+With these changes the flow met 136.8, 69.4 and 75.4 ps at the three
+checkpoints, and 236.6, 216.0 and 217.4 ps at 850 MHz on the same build (run
+speed-02). The gate enables met 204.0, 95.3 and 154.4 ps at 1 GHz. The tree
+stage added 1,159 hold cells, against 1,388 in release 1.1, and SLVT stayed at
+2.4% of cells. The repair stops at each margin, so slack above it is not a
+figure that the flow aims at, and the lower slack after the tree (69.4
+against 71.5 ps before the change) says nothing of the change.
 
 Flow
 ----
