@@ -105,30 +105,54 @@ equiv-base: $(EQUIV_BASE_NETLIST) scripts/equiv_wrapper.py tools/eqcheck/job_bas
 
 
 # EQUIVALENCE WITH RELEASE 1.1
-# The synthesized netlist is compared with the RTL of release 1.1, port for
-# port and cycle for cycle, with no output masked: the 1 GHz work keeps every
-# port as release 1.1 has it. Registers need not pair one to one, so the job is
-# that of the release 1.0 comparison. The netlist equals the current RTL by
-# make equiv, so a pass says that the current RTL acts as release 1.1 at every
-# port. Only exit 0 passes; an undecided point ends with another code.
+# Each unit whose RTL differs from release 1.1 is compared on its own with the
+# same unit of release 1.1, at its ports and cycle for cycle, with no output
+# masked, once for every parameter value that the block uses. Every other
+# file must be the same byte for byte. The units share the block's reset and
+# run from it together, so equal units make an equal block. One job over the
+# whole block gave up without an answer after 41 minutes on four threads, and
+# each unit takes seconds. Only exit 0 passes; an undecided unit ends with another code.
 EQUIV_PREVIOUS ?= 5172d3b
-EQUIV_PREVIOUS_NETLIST ?= $(SYNTH_DIR)/pba.v
 EQUIV_PREVIOUS_DIR = $(realpath build)/equiv/previous
+EQUIV_UNIT_WALL_S ?= 900
+# unit:parameter:values, for the units placed with more than one value
+EQUIV_PREVIOUS_SETS = pba_core_port:CORE:0,1,2,3,4,5,6,7 pba_grant_cache:CORE:0,1,2,3,4,5,6,7 \
+    pba_free_list_bank:BANK:0,1,2,3,4,5,6,7
 
 .PHONY: equiv-previous
-equiv-previous: $(EQUIV_PREVIOUS_NETLIST) tools/eqcheck/job_base.yaml
+equiv-previous: tools/eqcheck/job_unit.yaml $(RTL_FILES)
 	rm -rf $(EQUIV_PREVIOUS_DIR)
-	mkdir -p $(EQUIV_PREVIOUS_DIR)/in $(EQUIV_PREVIOUS_DIR)/base
+	mkdir -p $(EQUIV_PREVIOUS_DIR)/base
 	git archive $(EQUIV_PREVIOUS) rtl design.json | tar -x -C $(EQUIV_PREVIOUS_DIR)/base
-	cd $(EQUIV_PREVIOUS_DIR)/base && gatesyn ref --top $(TOP) $(addprefix --lib ,$(realpath $(SS_LIBS))) --threads 4 \
-	    --remove-port scan_out --findings $(EQUIV_PREVIOUS_DIR)/in/ref.findings -o $(EQUIV_PREVIOUS_DIR)/in/ref.v \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	    > $(EQUIV_PREVIOUS_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_PREVIOUS_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck/prepare_netlist.py $(TOP) $(EQUIV_PREVIOUS_NETLIST) $(EQUIV_PREVIOUS_DIR)/in/net.v scan_out \
-	    --drop-cells='TAPCELL_*,FILLER*,DECAP*'
-	sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@TOP@|$(TOP)|' \
-	    tools/eqcheck/job_base.yaml > $(EQUIV_PREVIOUS_DIR)/job.yaml
-	cd $(EQUIV_PREVIOUS_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
-	    grep 'Verdict' $(EQUIV_PREVIOUS_DIR)/eqcheck.out || tail -20 $(EQUIV_PREVIOUS_DIR)/eqcheck.out; \
-	    echo "equiv-previous: release 1.1 RTL ($(EQUIV_PREVIOUS)) against $(EQUIV_PREVIOUS_NETLIST), exit $$status"; exit $$status
+	@cmp -s design.json $(EQUIV_PREVIOUS_DIR)/base/design.json || { echo "equiv-previous: the file list differs from release 1.1"; exit 1; }
+	@status=0; units=0; changed=""; \
+	for file in $(RTL_FILES); do cmp -s $$file $(EQUIV_PREVIOUS_DIR)/base/$$file || changed="$$changed $$file"; done; \
+	[ -n "$$changed" ] || { echo "equiv-previous: no unit differs from release 1.1"; exit 1; }; \
+	for file in $$changed; do \
+	    unit=$$(basename $$file .v); \
+	    grep -q "^module $$unit\b" $$file || { echo "equiv-previous: $$file holds no module $$unit"; status=1; continue; }; \
+	    set=$$(printf '%s\n' $(EQUIV_PREVIOUS_SETS) | grep "^$$unit:" || true); \
+	    if [ -n "$$set" ]; then name=$${set#*:}; name=$${name%%:*}; values=$$(echo $${set##*:} | tr , ' '); \
+	    else name=""; values=default; fi; \
+	    for value in $$values; do \
+	        job=$(EQUIV_PREVIOUS_DIR)/$$unit$${name:+_$$name$$value}; \
+	        parameter=$${name:+-G $$name=$$value}; \
+	        mkdir -p $$job/in; \
+	        ( cd $(EQUIV_PREVIOUS_DIR)/base && gatesyn ref --top $$unit $$parameter $(addprefix --lib ,$(realpath $(SS_LIBS))) \
+	            --threads 4 -o $$job/in/ref.v $(RTL_FILES) ) > $$job/ref.log 2>&1 \
+	            || { echo "equiv-previous: $$unit $$parameter: reference failed"; tail -5 $$job/ref.log; status=1; continue; }; \
+	        gatesyn --top $$unit $$parameter $(addprefix --lib ,$(SS_LIBS)) --threads 4 --same-polarity \
+	            -o $$job/in/net.v $(RTL_FILES) > $$job/synth.log 2>&1 \
+	            || { echo "equiv-previous: $$unit $$parameter: synthesis failed"; tail -5 $$job/synth.log; status=1; continue; }; \
+	        sed -e "s|@LIBS@|$(EQUIV_LIBS)|" -e 's|@WALL@|$(EQUIV_UNIT_WALL_S)|' -e "s|@TOP@|$$unit|" \
+	            tools/eqcheck/job_unit.yaml > $$job/job.yaml; \
+	        ( cd $$job && eqcheck --config job.yaml > eqcheck.out 2>&1 ); result=$$?; \
+	        units=$$((units + 1)); \
+	        verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9]*)' $$job/eqcheck.out || echo "no verdict"); \
+	        echo "equiv-previous: $$unit $${name:+$$name=$$value }$$verdict"; \
+	        [ $$result = 0 ] || status=1; \
+	    done; \
+	done; \
+	echo "equiv-previous: $$units jobs against release 1.1 ($(EQUIV_PREVIOUS)), exit $$status"; exit $$status
+
 endif
