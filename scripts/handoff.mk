@@ -20,9 +20,10 @@ HANDOFF_ARRIVALS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CO
 HANDOFF_SESSIONS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
     $(HANDOFF_WORK)/sdc_$(mode)_$(corner)_project.txt) $(foreach corner,SS FF,$(HANDOFF_WORK)/sdc_$(mode)_$(corner)_handoff.txt))
 
-# The read-backs are single-threaded timer sessions of up to six minutes, so
-# make signoff runs them four at a time with one thread each.
-HANDOFF_JOBS = 4
+# The read-backs are single-threaded timer sessions of up to six minutes, 20
+# of them for the four modes, so make signoff runs them eight at a time with
+# one thread each.
+HANDOFF_JOBS = 8
 
 export HANDOFF_DIR HANDOFF_TIMING_SDC
 .SECONDARY: $(HANDOFF_ARRIVALS) $(HANDOFF_SESSIONS)
