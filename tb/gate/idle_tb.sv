@@ -4,10 +4,14 @@
 `define IDLE_FROM_PS 500000
 `endif
 
+`ifndef IDLE_GCLK_PERIOD
+`define IDLE_GCLK_PERIOD 1.176
+`endif
+
 module idle_tb;
 
   // CLOCKS AND RESETS
-  localparam real GCLK_PERIOD = 1.176;
+  localparam real GCLK_PERIOD = `IDLE_GCLK_PERIOD;  // ns, the grade's period
   localparam real ECLK_PERIOD = 2.5;
   localparam int GRESET_CYCLES = 8;
   localparam int ERESET_CYCLES = 5;
