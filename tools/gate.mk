@@ -105,7 +105,9 @@ check-gate-faults:
 IDLE_DEF ?= $(RESULTS_DIR)/6_final.def
 IDLE_SPEF ?= $(RESULTS_DIR)/6_final.rcx.spef
 IDLE_SDC ?= constraints/pba_func.sdc
-IDLE_DIR ?= build/idle
+IDLE_DIR ?= build/idle/$(GCLK_PERIOD)
+# The bench's gclk follows the grade, as the constraints do.
+IDLE_GCLK_PERIOD = $(if $(filter 1000,$(GCLK_PERIOD)),1.0,1.176)
 IDLE_FROM_PS = 500000
 IDLE_POWER_TIMEOUT ?= 1800
 IDLE_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach family,AO INVBUF OA SEQ SIMPLE, \
@@ -128,7 +130,7 @@ idle-power:
 	    || $(call gate_fail,idle-power,$$dir/netlist.log,^(MISS|activity_models),cell models not wrapped); \
 	printf '%s\n' $$dir/models/*.v $(sort $(wildcard tb/models/*.v)) $$dir/cells.v $(NETLIST_FINAL) tb/gate/idle_tb.sv \
 	    > $$dir/files.f; \
-	$(IDLE_POPPY) -f $$dir/files.f --top idle_tb +define+IDLE_FROM_PS=$(IDLE_FROM_PS) \
+	$(IDLE_POPPY) -f $$dir/files.f --top idle_tb +define+IDLE_FROM_PS=$(IDLE_FROM_PS) +define+IDLE_GCLK_PERIOD=$(IDLE_GCLK_PERIOD) \
 	    --activity $$dir/sim.saif --activity-scope idle_tb.dut --activity-from $(IDLE_FROM_PS) > $$dir/sim.log 2>&1; \
 	status=$$?; \
 	if [ $$status != 0 ] || ! tail -n 1 $$dir/sim.log | grep -q '^IDLE PASS'; then \
