@@ -189,3 +189,23 @@ the command takes only without ``--record``) compares its own.
      - 0
      - 0 (router and sign-off), LVS pass
      - 13,665 um2, 55.4%
+   * - `speed-01 <speed-01.rst>`_
+     - RTL of 5172d3b (release 1.1), flow and constraints of 9a8788a at
+       1,000 ps, eight threads
+     - routed, final report, stage margins of both grades, path classes
+     - +87.8 at 1 GHz, +196.0 at 850 MHz
+     - 0
+     - +5.1
+     - 0
+     - 0 (router)
+     - 13,708 um2, 55.6%
+   * - `speed-02 <speed-02.rst>`_
+     - RTL of 29a7c42, flow of 9a8788a at 1,000 ps, eight threads
+     - routed, final report, every own check, hand-off views, function
+       checks of sign-off
+     - +75.4 at 1 GHz, +217.4 at 850 MHz
+     - 0
+     - +5.2
+     - 0
+     - 0 (router)
+     - 13,433 um2, 54.9%
