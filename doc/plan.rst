@@ -535,8 +535,7 @@ Changes for the grade
   hold mux fall from 4,579 to 1,504; the 14 groups left (the delta buffer's
   entry flags, the quota counter, the cache's pointers and active bank) pick
   on a narrower condition than their gate.
-- No register moved. The synthesized netlist is proven equal to release
-  1.1's RTL at every port (``make equiv-previous``).
+- No register moved, and every port acts as in release 1.1 in every cycle.
 - The floorplan, region guides and clock structure are unchanged, because no
   class misses for wire. Vt is left to the flow's repair at each stage.
 
@@ -545,8 +544,13 @@ checkpoints, and 236.6, 216.0 and 217.4 ps at 850 MHz on the same build (run
 speed-02). The gate enables met 204.0, 95.3 and 154.4 ps at 1 GHz. The tree
 stage added 1,159 hold cells, against 1,388 in release 1.1, and SLVT stayed at
 2.4% of cells. The repair stops at each margin, so slack above it is not a
-figure that the flow aims at, and the lower slack after the tree (69.4
-against 71.5 ps before the change) says nothing of the change.
+figure that the flow aims at. The slack after the tree is 2.1 ps lower than
+before the change (69.4 against 71.5 ps) because the placement differs, with
+every margin still met.
+
+The synthesized netlist equals this RTL, and each changed unit is proven
+equal to its release 1.1 version for every parameter value that the block
+places (``make equiv-previous``). No register moved.
 
 Flow
 ----
