@@ -54,6 +54,20 @@ after the tree. The tree stage's 1,159 hold cells sort as 542 on chain links,
 398 on input ports, 155 between registers and 64 into SRAMs. Routing added
 5 and the ECO 4 more.
 
+SLVT by stage (``make check-vt`` on each checkpoint's DEF), against the cap
+of 28%:
+
+=================== ======== =========
+Checkpoint          Cells    SLVT
+=================== ======== =========
+synthesis, scan     70,669   2,186, 3.1%
+placement           75,423   2,152, 2.9%
+tree, before repair 77,451   1,888, 2.4%
+tree                78,610   1,888, 2.4%
+routed              78,624   1,888, 2.4%
+final               78,628   1,888, 2.4%
+=================== ======== =========
+
 The repair stops at each margin, so slack above it is not a figure that the
 flow aims at. The lower slack after the tree than in speed-01 follows from
 a different placement, with the same margins met.
