@@ -23,6 +23,12 @@ name = "shift"
 sdc = ["constraints/pba_shift.sdc"]
 vars = { GCLK_PERIOD = "1000" }
 
+# POWER
+# The bench runs gclk at 1.176 ns unless told another period, and power is
+# read at the grade's own.
+[power]
+workload = "test=workload +period_ns=1.0"
+
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
