@@ -39,16 +39,69 @@ pba,bench_steal_largest_bank_share,0.25
 pba,bench_steal_rank_cases_judged,49
 pba,bench_threshold_to_pr_req_cycles,5
 pba,bench_window_cycles,700
-pba,cell_area_um2,13665
+pba,cell_area_um2,13432.7
 pba,core_area_um2,40228
 pba,die_area_um2,41117
 pba,excepted_endpoints,112
 pba,exceptions,18
-pba,hold_slack_ns,0.005408
-pba,max_delays_ns,6.11733
+pba,hold_slack_ns,0.005178
+pba,max_delays_ns,6.11359
 pba,period_ns,1.176
-pba,power_mw,82.7568
-pba,setup_slack_ns,0.165775
-pba,synth_cells,71723
-pba,timed_endpoints,81394
-pba,wire_length_um,649957
+pba,power_mw,82.2547
+pba,setup_slack_ns,0.218344
+pba,synth_cells,70669
+pba,timed_endpoints,81378
+pba,wire_length_um,618757
+pba_1000,bench_command_words_per_cycle,1
+pba_1000,bench_cycles,1244
+pba_1000,bench_drain_cycles,79
+pba_1000,bench_empty_latency_max,3
+pba_1000,bench_exhaust_cycles,2320
+pba_1000,bench_grants_per_cycle,8.82
+pba_1000,bench_hit_latency_beside_quota_packet,4
+pba_1000,bench_hit_latency_max,3
+pba_1000,bench_home_bank_old_pages,0
+pba_1000,bench_hot_bank_merges_per_cycle,0.28
+pba_1000,bench_init_cycles,265
+pba_1000,bench_merges_bank0,351
+pba_1000,bench_merges_bank1,349
+pba_1000,bench_merges_bank2,350
+pba_1000,bench_merges_bank3,349
+pba_1000,bench_merges_least_core_share,0.99
+pba_1000,bench_merges_per_cycle,2
+pba_1000,bench_merges_per_cycle_beside_stall,1.92
+pba_1000,bench_one_bank_merges_per_cycle,0.5
+pba_1000,bench_other_banks_merges_per_cycle,1.5
+pba_1000,bench_overflow_events_delivered,5
+pba_1000,bench_pages_freed_while_popped,2608
+pba_1000,bench_pages_granted_before_release_answered,24
+pba_1000,bench_quota_counter_core4,65535
+pba_1000,bench_refill_interval_max,6
+pba_1000,bench_refill_interval_max_alloc1,6
+pba_1000,bench_refill_interval_max_alloc3,6
+pba_1000,bench_rounds_gap_cycles,1
+pba_1000,bench_single_page_grants_per_cycle,8
+pba_1000,bench_stalled_backlog_cycles,52
+pba_1000,bench_stalled_core_accepted,25
+pba_1000,bench_steal_bank_core0,1
+pba_1000,bench_steal_bank_core1,2
+pba_1000,bench_steal_bank_core2,3
+pba_1000,bench_steal_bank_core3,4
+pba_1000,bench_steal_grants_per_cycle,10.06
+pba_1000,bench_steal_largest_bank_share,0.25
+pba_1000,bench_steal_rank_cases_judged,49
+pba_1000,bench_threshold_to_pr_req_cycles,5
+pba_1000,bench_window_cycles,700
+pba_1000,cell_area_um2,13432.7
+pba_1000,core_area_um2,40228
+pba_1000,die_area_um2,41117
+pba_1000,excepted_endpoints,112
+pba_1000,exceptions,18
+pba_1000,hold_slack_ns,0.005178
+pba_1000,max_delays_ns,5.93759
+pba_1000,period_ns,1
+pba_1000,power_mw,96.443
+pba_1000,setup_slack_ns,0.081862
+pba_1000,synth_cells,70669
+pba_1000,timed_endpoints,81378
+pba_1000,wire_length_um,618757
