@@ -2,24 +2,57 @@ PBA integration
 ===============
 
 The allocator ``pba`` is one flat hard block on ASAP7 that serves the tiler's
-eight binning cores. It holds twelve ``fakeram_256x64`` SRAMs and about 80,000
-placed cells, runs on ``gclk`` at 850 MHz with a small event port on ``eclk``
-at 400 MHz, and is full scan. What it does at its ports is specified in the PBA
+eight binning cores. It holds twelve ``fakeram_256x64`` SRAMs and about 79,000
+placed cells, runs on ``gclk`` at 850 MHz, or 1 GHz in the faster grade, with a
+small event port on ``eclk`` at 400 MHz, and is full scan. What it does at its ports is specified in the PBA
 interface note, and how it is built in the PBA implementation plan. This note
 gives what the tiler's top needs to place, supply, clock, reset and test it.
 
-The figures are those of run signoff-05 (release 1.1, built from commit
-2ed7b70) unless a figure names another run. ``scripts/integration_figures.py --build build`` prints every one
+The figures are those of run signoff-06 (release 1.2, built from commit
+0d392c4) unless a figure names another run. ``scripts/integration_figures.py --build build`` prints every one
 of them from a build folder, in the order of this note, and fails on a missing file, a line it
 cannot read, a failed sign-off item or a DEF other than the one that sign-off
-judged.
+judged. ``--signoff build/signoff/pba_1000 --limits
+signoff/pba_1000.limits.toml`` prints those of the 1 GHz grade.
+
+Speed grades
+------------
+
+One layout serves two speed grades, which are sorted at test. The block, its
+abstract, netlists, Liberty views and SPEF are the same for both, and only the
+constraints differ in the period of ``gclk``. Each grade was signed off on
+the same build in run signoff-06.
+
+=================================== ======================= =======================
+Figure                              1 GHz (``pba_1000``)    850 MHz (``pba``)
+=================================== ======================= =======================
+``gclk`` period                     1,000 ps                1,176 ps
+``eclk``, scan shift                400 MHz, 100 MHz        400 MHz, 100 MHz
+core ports, outside                 500 ps in, 530 ps out   500 ps in, 530 ps out
+command stream, outside             410 ps                  410 ps
+event port, outside                 1,000 ps                1,000 ps
+hand-off SDC                        ``pba_func1000.sdc``,   ``pba_func.sdc``,
+                                    ``pba_shift1000.sdc``   ``pba_shift.sdc``
+mean ``gclk`` arrival, SS/TT/FF     261.5, 199.3, 165.1 ps  261.5, 199.3, 165.1 ps
+setup at SS, sign-off               +81.9 ps                +218.3 ps
+hold at FF, sign-off                +5.2 ps                 +5.2 ps
+worst output setup at SS            +221.1 ps               +397.1 ps
+power, workload at TT               96.4 mW                 82.3 mW
+power, idle at TT                   45.0 mW                 38.5 mW
+SRAM power for IR drop              3.53 mW each            3 mW each
+static IR drop, VDD and VSS         1.24%, 1.57%            1.06%, 1.34%
+=================================== ======================= =======================
+
+The latency is that of one clock tree, so the top balances to the same mean
+arrival in both grades. The port budgets are the same in picoseconds, because
+the binning cores and the front end are sorted with the block.
 
 Outline
 -------
 
 The die is 165.888 by 247.860 um. The core lies four rows (1.08 um) inside it
 on every side and is 163.728 by 245.700 um. The routed block holds
-79,665 placed cells at 55.4% utilization (run signoff-05). The origin is the
+78,628 placed cells at 54.9% utilization (run signoff-06). The origin is the
 die's south-west corner. The block must be placed unrotated (``R0``), because
 the specification fixes the cores' edges and the supply pins are vertical M9
 straps.
@@ -32,8 +65,8 @@ North edge and the L2
 ~~~~~~~~~~~~~~~~~~~~~
 
 The north edge abuts the L2 and carries no pin. The layout places no blockage
-along it. In run signoff-05 the block's own routing comes within 0.612 um of
-the edge (wire and via centres on M5), and its M8 and M9 straps stop 1.071 um
+along it. In run signoff-06 the block's own routing comes within 1.269 um of
+the edge (wire and via centres on M3), and its M8 and M9 straps stop 1.071 um
 inside it. The top row of SRAMs (free-list banks 0 and 4 and reference bank 0)
 stands against the core's north edge. The L2 can therefore abut the die edge
 directly, as long as its own shapes stay outside the block's outline. We have
@@ -43,7 +76,7 @@ Pins
 ----
 
 Every signal pin is a 24 by 84 nm shape that reaches 84 nm in from the die
-edge (run signoff-05).
+edge (run signoff-06).
 
 ====== ============================= ====== ===== ========================= ================
 Edge   Ports                         Layer  Pins  Span, um                  Pitch, um
@@ -94,7 +127,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are the block's supply pins. Each is eight vertical M9
 straps, 1.6 um wide at a 21.6 um pitch, from y 1.071 to 246.789 um (run
-signoff-05).
+signoff-06).
 
 ===== ===================================================================
 Net   Strap centres, x in um
@@ -127,32 +160,31 @@ arrival below and add no register on those paths. Arrivals are measured from
 the ``gclk`` pin on the final layout with extracted wires.
 
 ================================================ ========= ========= ============
-gclk, run signoff-05                             SS        FF        Source
+gclk, run signoff-06                             SS        FF        Source
 ================================================ ========= ========= ============
-mean arrival at the registers                    259.6 ps  162.9 ps  sign-off
-latest sink (insertion)                          291.2 ps  186.2 ps  check-clock
-skew over every sink, SRAM clock pins included   69.3 ps   49.2 ps   check-clock
-skew over the registers alone                    51.6 ps             sign-off
-SRAM clock lead over their flops                 27.0 to   13.3 to   check-clock
-                                                 32.1 ps   21.7 ps
-worst port register from the mean (964 of them)  -17.1 ps  +11.8 ps  check-clock
+mean arrival at the registers                    261.5 ps  165.1 ps  sign-off
+latest sink (insertion)                          286.0 ps  183.8 ps  check-clock
+skew over every sink, SRAM clock pins included   62.5 ps   43.7 ps   check-clock
+skew over the registers alone                    45.3 ps             sign-off
+SRAM clock lead over their flops                 25.5 to   14.2 to   check-clock
+                                                 33.7 ps   20.8 ps
+worst port register from the mean (964 of them)  -20.7 ps  -15.2 ps  check-clock
 ================================================ ========= ========= ============
 
-The mean arrival at TT is 197.0 ps. The specification asks for at most 350 ps
-of insertion and 80 ps of skew to every flop and SRAM clock pin. Sign-off holds
-the port registers within 58.8 ps (5% of the period) of the mean at every
-corner and found them within 17.1 ps at SS, 13.7 ps at TT and 11.8 ps at FF.
-The clock slew at the registers is at most 38.8 ps at TT (limit 60 ps). The
-check-clock figures take each arrival midway between its early and late
-derated times. All figures in this section are from run signoff-05. In
-release 1.0 (run signoff-04) the mean arrival was 251.3 ps at SS and the skew
-60.0 ps: the 374 clock gates added in release 1.1 put more sinks one ICG deep.
+The mean arrival at TT is 199.3 ps. The tree is the same in both grades. The
+specification asks for at most 350 ps of insertion and 80 ps of skew to every
+flop and SRAM clock pin. Sign-off holds the port registers within 5% of the
+period of the mean at every corner (58.8 ps at 850 MHz, 50 ps at 1 GHz) and
+found them within 20.7 ps at SS, 16.6 ps at TT and 15.2 ps at FF. The clock
+slew at the registers is at most 39.6 ps at TT (limit 60 ps). The check-clock
+figures take each arrival midway between its early and late derated times.
+All figures in this section are from run signoff-06. In release 1.1 (run
+signoff-05) the mean arrival was 259.6 ps at SS and the skew 69.3 ps.
 
 ``eclk`` clocks those 26 flops. Its mean
-arrival is 81.7 ps at SS, 59.2 ps at TT and 47.2 ps at FF, and its 18 port
-registers lie within 1.1 ps of it (run signoff-05). The event word register
-``data_q`` now sits behind a clock gate, which took the mean arrival up from
-48.7 ps at SS in release 1.0.
+arrival is 76.1 ps at SS, 55.5 ps at TT and 44.5 ps at FF, and its 18 port
+registers lie within 1.2 ps of it (run signoff-06). The event word register
+``data_q`` sits behind a clock gate since release 1.1.
 
 Asynchronous crossing
 ~~~~~~~~~~~~~~~~~~~~~
@@ -160,10 +192,10 @@ Asynchronous crossing
 ``gclk`` and ``eclk`` are asynchronous, and the only paths between them lie
 inside the block: the event request and acknowledge through two-flop
 synchronizers, and the event word, held still while the request is high.
-Sign-off found 20 crossings in run signoff-05, the reset inputs included, and
+Sign-off found 20 crossings in run signoff-06, the reset inputs included, and
 each matches one of the crossing entries of ``signoff/pba.toml``. The
-constraints bound each crossing to one ``gclk`` period with
-``-ignore_clock_latency`` and cut hold between the clocks.
+constraints bound each crossing to one ``gclk`` period of the grade (1,176 or
+1,000 ps) with ``-ignore_clock_latency`` and cut hold between the clocks.
 
 - Every ``evt_*`` pin is timed on ``eclk`` alone, so the command processor must
   take the event port on ``eclk``. The top must not synchronize ``evt_*`` again
@@ -187,7 +219,7 @@ it arrives on average at the block's registers (the mean arrival above). The
 budgets are the specification's and stand in ``constraints/pba_func.sdc``.
 In both modes the constraints drive every input with a ``BUFx4_ASAP7_75t_R``
 and load every output with 5 fF. At the RC fit of run rc-01, which run
-signoff-05 uses, that load is the wire alone of 33.4 um of M4 or 32.1 um of
+signoff-06 uses, that load is the wire alone of 33.4 um of M4 or 32.1 um of
 M5, so an output that runs further needs a buffer near its pin.
 
 ============== ================================================ ===== ======== ========= =====================================
@@ -201,20 +233,22 @@ scan           ``scan_in``, ``scan_out``, ``scan_en``           gclk, 2,000 ps 2
 resets         ``grst_n``, ``erst_n``                           own   2,000 ps           two-flop synchronizer
 ============== ================================================ ===== ======== ========= =====================================
 
-In the final netlist of run signoff-05 every data and valid input reaches its
+In the final netlist of run signoff-06 every data and valid input reaches its
 flop through buffers only. Every functional output leaves a flop through one
 inverter, since the scan flops have only a QN output, and ``scan_out`` comes
 straight from the last flop of its chain. The ready inputs are the planned
-exception: ``coreN_rsp_ready`` and ``cmd_out_ready`` drive the load enable and
-the clock gate of their two-entry output buffer through up to five gates, and
-``evt_ready`` through two. Of the 512 ``coreN_req_data`` bits, 240 reach no
+exception: ``coreN_rsp_ready`` and ``cmd_out_ready`` drive the clock gate of
+their two-entry output buffer through two gates, and ``evt_ready`` its
+register through two. Since release 1.2 the buffer's registers keep no hold
+mux of their own behind the gate, which took the ready inputs from up to five
+gates to two. Of the 512 ``coreN_req_data`` bits, 240 reach no
 register (bits 15:13, 31:29 and 63:40 of each core), as the interface note's
 Requests section says they are ignored.
 
-Sign-off's worst port figures in run signoff-05 are 350.6 ps of output setup at
-SS (``core2_req_ready``) and 40.6 ps of output hold at FF (``core3_pr_req``).
-The worst hold of the whole block, 5.4 ps at FF, lies on a scan chain link
-inside core port 1. Hold at the inputs was
+Sign-off's worst port figures in run signoff-06 are 221.1 ps of output setup at
+SS at 1 GHz and 397.1 ps at 850 MHz (``core1_req_ready`` in both), and 35.5 ps
+of output hold at FF (``scan_out[14]``). The worst hold of the whole block,
+5.2 ps at FF, lies on a scan chain link inside delta buffer 2. Hold at the inputs was
 signed off with no outside delay at all (``-min 0``) from the mean arrival. The
 binning core's clock-to-output and its wire add to the hold slack at each core
 input, and any lead of the core's clock over the block's mean arrival takes
@@ -255,7 +289,7 @@ first access                    in the first cycle a ready is high   when ``evt_
 - There is no required order between the two resets, and each may be applied
   alone. A ``gclk`` reset voids every reference, so the binning cores must be
   reset with ``grst_n``.
-- In run signoff-05 the bench's ``greset`` run measured 265 cycles from
+- In run signoff-06 the bench's ``greset`` run measured 265 cycles from
   ``grst_n`` rising to the readies. It checks that every core's first request
   and a configuration packet are accepted in the first cycle their port is
   ready. The ``ereset`` run resets ``eclk`` alone in mid-traffic, once right
@@ -264,7 +298,7 @@ first access                    in the first cycle a ready is high   when ``evt_
 - An ``eclk`` reset can deliver an event a second time when it came right after
   the transfer, before the acknowledge reached ``gclk``. The command processor
   must accept a repeated event.
-- A four-state simulation of the final netlist in run signoff-05 covers
+- A four-state simulation of the final netlist in run signoff-06 covers
   power-up. Every register starts unknown, both clocks run, and ``grst_n`` is
   held low for 8 ``gclk`` cycles and ``erst_n`` for 5 ``eclk`` cycles from time
   zero.
@@ -272,7 +306,7 @@ first access                    in the first cycle a ready is high   when ``evt_
   400, and the readies rose at ``gclk`` edge 264 after ``grst_n`` rose.
 - Data outputs are not reset, and since release 1.1 the output buffers load
   only when a word is sent. At the end of that run all 64 bits of each
-  ``coreN_rsp_data`` and of ``cmd_out_data`` and 8 of the 16 ``scan_out``
+  ``coreN_rsp_data`` and of ``cmd_out_data`` and 13 of the 16 ``scan_out``
   bits were still unknown, behind a low valid. A top simulation that
   propagates unknowns must qualify each data bus with its valid, as the
   interface note says.
@@ -308,15 +342,14 @@ Chain Clock   Flops  Output
 15    eclk    26     true
 ===== ======= ====== =========
 
-The chains hold all 19,307 flops (run signoff-05, the stitcher's list and the
+The chains hold all 19,307 flops (run signoff-06, the stitcher's list and the
 trace of the final netlist agree). ``scan_en`` high selects the scan input of
 every flop and opens every clock gate. All 850 ICG cells take their test enable
-from ``scan_en`` through four to six buffers (739 through four), one pair of
-inverters among them on some branches, so every gated flop shifts. In shift
-mode both clocks run at 100 MHz. Sign-off's worst shift slack is +221.9 ps of
-setup at SS, on the ``grst_n`` bound rather than a chain, and +5.4 ps of hold
-at FF, on a chain link in core port 1. The gate-level shift run of
-signoff-05 shifted a pseudo-random sequence through all 16 chains and compared
+from ``scan_en`` through four buffers, so every gated flop shifts. In shift
+mode both clocks run at 100 MHz in both grades. Sign-off's worst shift slack
+is +218.3 ps of setup at SS, on the ``grst_n`` bound rather than a chain, and
++5.2 ps of hold at FF, on a chain link in delta buffer 2. The gate-level shift
+run of signoff-06 shifted a pseudo-random sequence through all 16 chains and compared
 22,885 bits with no mismatch.
 
 Note that ``scan_en`` is timed only in shift mode, at 100 MHz. No capture mode
@@ -326,31 +359,36 @@ edges of a capture, and at-speed capture is not timed.
 Power
 -----
 
-Power is sign-off's, on the bench's workload run at TT (0.7 V), over a window of
-1,463.5 ns (121.1 nJ), from the final netlist with its extracted wires (run
-signoff-05). Release 1.0 took 88.7 mW (129.8 nJ) on the same run. Idle, with
-both clocks running and every port still after init, the block takes 38.6 mW
-at TT by the project's own measurement (``make idle-power``, run power-01),
-29.0 mW of it in the SRAM models, against 46.5 mW in release 1.0.
+Power is sign-off's, on the bench's workload run at TT (0.7 V), from the final
+netlist with its extracted wires (run signoff-06). The 850 MHz grade runs the
+workload at 1.176 ns over 1,463.5 ns (120.4 nJ), and the 1 GHz grade at 1.0 ns
+over 1,247.5 ns (120.3 nJ). Release 1.1 took 82.8 mW at 850 MHz on the same
+run. Idle, with both clocks running and every port still after init, the
+block takes 38.5 mW at 850 MHz and 45.0 mW at 1 GHz at TT by the project's
+own measurement (``make idle-power``), of which the SRAM models take 29.0 and
+33.9 mW.
 
-=================================== =========
-Part                                Power
-=================================== =========
-total                               82.8 mW
-SRAMs                               65.2 mW
-SRAMs, by their Liberty             29.2 mW
-SRAMs, 3 mW each added              36.0 mW
-clock network                       6.5 mW
-sequential cells                    7.5 mW
-combinational cells                 3.6 mW
-=================================== =========
+=================================== ========= =========
+Part                                1 GHz     850 MHz
+=================================== ========= =========
+total                               96.4 mW   82.3 mW
+SRAMs                               76.3 mW   65.1 mW
+SRAMs, by their Liberty             34.0 mW   29.1 mW
+SRAMs, added by the limits          42.4 mW   36.0 mW
+clock network                       7.5 mW    6.4 mW
+sequential cells                    8.8 mW    7.5 mW
+combinational cells                 3.8 mW    3.2 mW
+=================================== ========= =========
 
-The specification assumes 3 mW per SRAM at full activity. The sign-off
-configuration adds that to each of the twelve SRAMs on top of the macro's own
-Liberty power at the workload's activity (about 2.4 mW each), so the SRAM
-figure and the drop below are higher than the specification's assumption
-alone. The cells' internal, switching and leakage power (38.6, 6.6 and 1.6 mW)
-cover everything but the added 36.0 mW.
+The specification assumes 3 mW per SRAM at full activity at 850 MHz and
+3.53 mW at 1 GHz. The sign-off configuration adds that to each of the twelve
+SRAMs on top of the macro's own Liberty power at the workload's activity
+(about 2.4 mW each at 850 MHz), so the SRAM figure and the drop below are
+higher than the specification's assumption alone. At 850 MHz the cells'
+internal, switching and leakage power (38.5, 6.1 and 1.6 mW) cover everything
+but the added 36.0 mW. Against release 1.1 the 850 MHz grade takes 0.5 mW
+less, 0.4 mW of it in the combinational cells, where the dropped hold muxes
+sat.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -358,14 +396,17 @@ Static IR drop
 The specification holds each rail within 2% of the supply, and in a hierarchy
 that limit is shared between the levels, since their drops add. The block's own
 drop is sign-off's, at the power above with each net fed on all its M9 straps
-(run signoff-05).
+(run signoff-06).
 
-===== ====== ======== ============================================ ================
-Rail  Drop   At 0.7 V Worst place                                  Left for the top
-===== ====== ======== ============================================ ================
-VDD   1.03%  7.19 mV  reference bank 2's SRAM                      0.97%, 6.8 mV
-VSS   1.30%  9.07 mV  reference bank 0's SRAM, at the north edge   0.70%, 4.9 mV
-===== ====== ======== ============================================ ================
+===== ======= ====== ======== =================================== ================
+Rail  Grade   Drop   At 0.7 V Worst place                         Left for the top
+===== ======= ====== ======== =================================== ================
+VDD   1 GHz   1.24%  8.67 mV  a clock leaf buffer near the centre 0.76%, 5.3 mV
+VSS   1 GHz   1.57%  11.0 mV  reference bank 0's SRAM clock       0.43%, 3.0 mV
+                              buffer, at the north edge
+VDD   850 MHz 1.06%  7.39 mV  the same leaf buffer                0.94%, 6.6 mV
+VSS   850 MHz 1.34%  9.40 mV  the same SRAM clock buffer          0.66%, 4.6 mV
+===== ======= ====== ======== =================================== ================
 
 The top's grid, from its own sources down to the block's M9 straps, must stay
 within the last column at the same power. Note that the ``VSS`` M8 straps stop
@@ -401,9 +442,12 @@ File              Contents                                  Corner     Caveats
 ``pba_TT.lib``,   each corner written in a session of its              typical-only SRAM arcs, checks with the
 ``pba_FF.lib``    own, from constraints without                        block's 5% derates but delay arcs without
                   ``set_driving_cell``                                 them, and ``scan_out`` with plain arcs
-``pba_func.sdc``, the constraints of each mode in plain                port delays count from the clock edge at
-``pba_shift.sdc`` numbers, sourcing no file                            the port with the SS latency added for
-                                                                       ``-max`` and the FF latency for ``-min``
+``pba_func.sdc``, the constraints of each mode of the                  port delays count from the clock edge at
+``pba_shift.sdc`` 850 MHz grade in plain numbers, sourcing             the port with the SS latency added for
+                  no file                                              ``-max`` and the FF latency for ``-min``
+``pba_func1000``, the same for the 1 GHz grade                         as above
+``pba_shift1000``
+``.sdc``
 ================= ========================================= ========== ==========================================
 
 Each view is read back by the open tools. The abstract and both netlists
@@ -416,10 +460,10 @@ to 10 ps or 2% pessimistic, since it follows the layout tool's timer. The
 SPEF annotates every net that has a load. Each hand-off SDC is timed
 against the project's own on the routed block, and the worst slack of every
 path group and the slack at every port endpoint must agree within 0.5 ps.
-In shift mode both leave the same 21,699 endpoints unconstrained in
+In shift mode both leave the same 21,843 endpoints unconstrained in
 OpenSTA, which passes no clock through a clock gate whose test enable is
-held high (20,917 pins of gated registers and 782 scan inputs and outputs
-that only such registers launch, run signoff-05). Sign-off times those registers. The
+held high (21,074 pins of gated registers and 769 scan inputs and outputs
+that only such registers launch, run signoff-06). Sign-off times those registers. The
 hand-off SDC matches only one corner for each bound, so used at TT, or for
 setup at FF and hold at SS, its port delays are off by the difference of
 the clock latencies between the corners (about 97 ps between SS and FF).
@@ -429,19 +473,20 @@ The following figures and checks rest on the SRAM's typical-only view, with the
 constraints' 10% derate at every corner, and are estimates:
 
 - every path into and out of the SRAMs at SS and FF, though not the worst setup
-  path of run signoff-05 (+165.8 ps at SS), which runs between two registers of
-  a free-list bank
+  path of run signoff-06 at 1 GHz (+81.9 ps at SS), which runs between two
+  registers of core port 1's quota counter
 - the setup and hold checks at the SRAM pins
-- the SRAMs' 29.2 mW, the total power and the static drop
+- the SRAMs' Liberty power (34.0 mW at 1 GHz, 29.1 mW at 850 MHz), the
+  total power and the static drop
 
-Sign-off's DRC and LVS in run signoff-05 are weaker than a foundry sign-off,
+Sign-off's DRC and LVS in run signoff-06 are weaker than a foundry sign-off,
 because ASAP7 has no sign-off decks:
 
 - DRC ran the flow's KLayout deck on 85 of the die's 425 windows of 10 um. It
-  judged no marker, and counted 56,513 markers of 13 rules that stock ASAP7
+  judged no marker, and counted 57,186 markers of 13 rules that stock ASAP7
   blocks break too, which it does not judge. The other 340 windows were not
   checked.
-- LVS traced the GDS's metal and vias to every pin (0 of 82,215 nets open, 0
+- LVS traced the GDS's metal and vias to every pin (0 of 81,030 nets open, 0
   shorts, 0 of 1,261 ports without a label) and held each cell's layout to its
   library's. No device was extracted, so there is no device-level LVS. The SRAM
   is a black box to both decks.

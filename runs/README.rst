@@ -7,8 +7,9 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes by default. It holds the figures of the latest
-recorded run, signoff-05, against which a release run (``--release``, which
-the command takes only without ``--record``) compares its own.
+recorded run, signoff-06, one set for each configuration (``pba`` and
+``pba_1000``), against which a release run (``--release``, which the command
+takes only without ``--record``) compares its own.
 
 .. list-table::
    :header-rows: 1
@@ -208,4 +209,15 @@ the command takes only without ``--record``) compares its own.
      - +5.2
      - 0
      - 0 (router)
+     - 13,433 um2, 54.9%
+   * - `signoff-06 <signoff-06.rst>`_
+     - 0d392c4, clean checkout, ``make signoff``; ``pba_1000`` recorded again
+       at 7e0ccc9 on the same build; record at e6d6485
+     - whole sign-off run of both grades recorded, every own check, hand-off
+       views of both grades read back
+     - +81.9 at 1 GHz, +218.3 at 850 MHz (sign-off, SS); +75.4 in the flow
+     - 0
+     - +5.2 (sign-off, FF), +5.2 in the flow
+     - 0
+     - 0 (router and sign-off), LVS pass
      - 13,433 um2, 54.9%

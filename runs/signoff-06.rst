@@ -1,0 +1,111 @@
+signoff-06: release 1.2, both grades on one build
+=================================================
+
+``make signoff`` was run on a fresh clone of commit 0d392c4, with an empty
+build folder and the locked limits beside it. The target synthesized the RTL
+of run speed-02, took it through every layout stage to the GDS at 1,000 ps,
+wrote and read back the hand-off views of both grades, ran the sign-off
+command with ``--record -j 12`` for ``pba`` (850 MHz) and then for
+``pba_1000`` (1 GHz), and then the project's twelve own checks. Synthesis and
+layout took 9 minutes, the views and their read-backs about 15, the ``pba``
+run about 55 and the own checks 16.
+
+The ``pba_1000`` run failed its power check: the workload ran the bench at its
+default of 1.176 ns, where the grade signs off 1.0 ns. The run was stopped
+after that check, so ``make signoff`` ended with an error. Commit 7e0ccc9
+gives the workload ``+period_ns=1.0`` in ``signoff/pba_1000.toml``, and the
+sign-off command was run again with ``--record -j 12`` for ``pba_1000`` on the
+same build at that commit (50 minutes). Nothing else changed between the two
+commits that the build or the ``pba`` run reads. Commit e6d6485 holds the
+``runs/signoff.csv`` of both runs and nothing else.
+
+Layout
+------
+
+Every stage repeated run speed-02 to the last digit (same RTL, flow and
+thread count).
+
+================ ======= ================= ======== ======== ======= ====== =====
+Stage            Setup   Between registers Hold, FF Overflow DRC     Cells  Util.
+================ ======= ================= ======== ======== ======= ====== =====
+placement        +136.8  ideal clock       not run  0        not run 75,423 53%
+tree, no repair  +32.8   +32.8             -44.4    not run  not run 77,315 54.6%
+clock tree       +69.4   +69.4             +7.1     not run  not run 78,610 54.9%
+global route     +72.0   +72.0             -0.8     0        not run 78,610 54.9%
+after repair     +72.0   +72.0             +1.8     0        not run 78,624 54.9%
+detailed route   +69.3   +69.3             +4.2     0        0       78,624 54.9%
+ECO              +69.3   +69.3             +4.2     0        0       78,628 54.9%
+final            +75.4   +75.4             +5.2     0        0       78,628 54.9%
+================ ======= ================= ======== ======== ======= ====== =====
+
+The flow's own slacks at 1,000 ps, in ps, at SS with 5% OCV for setup and at
+FF for hold; the final row is timed on the open extraction. At 1,176 ps the
+same checkpoints give +236.6, +216.0 and +217.4 ps (``make grade-margins``).
+The global router's first rounds left 5,065 edges short of tracks, and its
+extra round ended at 0.
+
+Sign-off
+--------
+
+Both configurations ended ``SIGNOFF PASS``: ``pba: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`` and the same for ``pba_1000``. The
+record check of each wrote 53 figures and compared none, as a recording run
+does. The lock check found none of the 5 locked files missing or changed.
+
+========================== =========================== ===========================
+Item                       ``pba_1000`` (1 GHz)        ``pba`` (850 MHz)
+========================== =========================== ===========================
+setup, func, SS            +81.9 ps, core port 1       +218.3 ps, ``grst_n`` bound
+                           ``quota`` to ``headroom``
+hold, func, FF             +5.2 ps, chain link in      +5.2 ps, same
+                           delta buffer 2
+shift, setup SS / hold FF  +218.3 / +5.2 ps            +218.3 / +5.2 ps
+worst output setup, SS     +221.1 ps                   +397.1 ps
+port skew, gclk, SS        20.7 ps (at most 50)        20.7 ps (at most 58.8)
+power, workload at TT      96.44 mW                    82.25 mW
+clock, sequential,         7.52, 8.79, 3.80,           6.40, 7.49, 3.24,
+combinational, SRAMs       76.33 mW                    65.12 mW
+static IR drop VDD, VSS    1.24%, 1.57%                1.06%, 1.34%
+DRC, LVS, routing          pass                        pass
+rtl, equiv                 19,307 of 19,307 registers  same
+                           proven
+========================== =========================== ===========================
+
+The ``pba`` figures against release 1.1 (run signoff-05): setup +218.3
+against +165.8 ps, hold +5.2 against +5.4 ps, power 82.25 against 82.76 mW
+(combinational 3.24 against 3.64 mW), IR drop 1.06% and 1.34% against 1.03%
+and 1.30%. The sign-off command's comparison of the RTL with the netlists now
+proves every register, where release 1.1 left 12 points of the low-water sum
+to random cycles.
+
+Own checks
+----------
+
+``check-floorplan``, ``check-clock`` (insertion 286.0 ps, skew 62.5 ps, SRAM
+leads 25.5 to 33.7 ps, port registers -20.7 ps at SS), ``check-scan``,
+``check-xprop``, ``check-margins``, ``grade-margins``, ``check-vt`` (2.4%),
+``rc-check`` (97.9%, +0.4%), ``clock-gating`` (79.2%), ``gate-enables``,
+``equiv-final`` and ``equiv-previous`` (30 jobs) pass. The hand-off abstract
+equals ``views/pba.lef``, and all twelve views were read back.
+
+Idle power
+----------
+
+``make idle-power`` on this build with the sign-off run's TT extraction,
+once at each grade's period:
+
+=================== ========= ========= ===============
+mW                  1 GHz     850 MHz   1.1, 850 MHz
+=================== ========= ========= ===============
+clock network       5.96      5.07      5.20
+sequential          5.10      4.35      4.34
+combinational       0.06      0.06      0.06
+SRAMs (model only)  33.88     29.04     29.04
+total               45.00     38.51     38.64
+=================== ========= ========= ===============
+
+Not done
+--------
+
+The release runs (``--release``) on this build, and a clean release build of
+the resulting commit. No power at SS or FF, and no glitch power.
