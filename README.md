@@ -52,7 +52,7 @@ sign-off command's. The last column is release 1.1 (run signoff-05, commit
 | gclk skew | at most 80 ps, SRAMs included | 62.5 ps at SS, 43.7 ps at FF | same | 69.3, 49.2 ps |
 | SRAM clock lead | 20 to 40 ps before their flops, 3 ps inside | 25.5 to 33.7 ps at SS, 14.2 to 20.8 ps at FF | same | 27.0 to 32.1 ps at SS |
 | Port registers from the mean arrival | within 30 ps (plan) | -20.7 ps at SS, -15.2 ps at FF; port skew 20.7 ps of 50 (sign-off) | port skew 20.7 ps of 58.8 (sign-off) | -17.1, +11.8 ps |
-| Clock gate enables | the stage margins | +204.0, +95.3 and +154.4 ps after placement, tree and routing (`make gate-enables`) | higher by the 176 ps of period | +306.5, +170.5, +225.1 ps |
+| Clock gate enables | the stage margins | +204.0, +95.3 and +154.4 ps after placement, tree and routing (`make gate-enables`) | 176 ps more on every enable, the period's difference | +306.5, +170.5, +225.1 ps |
 | Core ports, command stream, event port | 500/530, 410, 1,000 ps outside | met, worst output setup +221.1 ps at SS (sign-off) | met, worst output setup +397.1 ps at SS | met |
 | Global route overflow, router violations | none | 0 and 0 | same layout | 0 and 0 |
 | DRC, LVS | clean | pass, 0 shorts, 0 of 81,030 nets open (sign-off; see below for what the deck does not judge) | same layout, pass | pass |
