@@ -104,8 +104,59 @@ SRAMs (model only)  33.88     29.04     29.04
 total               45.00     38.51     38.64
 =================== ========= ========= ===============
 
+Release runs
+------------
+
+The sign-off command was then run with ``--release -j 12`` on the same build
+at commit e6d6485, once for each configuration, ``pba_1000`` first. It ended ``SIGNOFF PASS pba_1000:
+30 passed; not applicable: frozen, antenna, levels, faults``, with the lock
+and all 55 record items passing, in 50 minutes. Its summary, as the command
+printed it:
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      1 of 1 items passed, 0 s
+  PASS  lock         3 of 3 items passed, 0 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 73 s
+  PASS  structure    7 of 7 items passed, 99 s
+  PASS  placement    4 of 4 items passed, 100 s
+  PASS  design       14 of 14 items passed, 116 s
+  PASS  bench        16 of 16 items passed, 134 s
+  PASS  equiv        6 of 6 items passed, 296 s
+  PASS  mutants      2 of 2 items passed, 315 s
+  PASS  coverage     3 of 3 items passed, 358 s
+  PASS  rtl          6 of 6 items passed, 463 s
+  PASS  electrical   13 of 13 items passed, 604 s
+  PASS  parasitics   3 of 3 items passed, 606 s
+  PASS  slack        36 of 36 items passed, 619 s
+  PASS  corners      11 of 11 items passed, 624 s
+  PASS  lvs          7 of 7 items passed, 624 s
+  PASS  grid         7 of 7 items passed, 679 s
+  PASS  crossings    5 of 5 items passed, 762 s
+  PASS  macros       7 of 7 items passed, 796 s
+  PASS  gatesim      24 of 24 items passed, 892 s
+  PASS  drc          3 of 3 items passed, 1361 s
+  PASS  power        4 of 4 items passed, 1362 s
+  PASS  routing      6 of 6 items passed, 1515 s
+  PASS  ir           2 of 2 items passed, 1632 s
+  PASS  clocks       16 of 16 items passed, 2986 s
+  PASS  exceptions   3 of 3 items passed, 2986 s
+  PASS  constrained  19 of 19 items passed, 2986 s
+  PASS  sdc          21 of 21 items passed, 2987 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       55 of 55 items passed, 0 s
+  SIGNOFF PASS pba_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The ``pba`` release run followed on the same build and ended ``SIGNOFF PASS
+pba: 30 passed; not applicable: frozen, antenna, levels, faults``, with the
+lock and all 55 record items passing, in 51 minutes.
+
 Not done
 --------
 
-The release runs (``--release``) on this build, and a clean release build of
-the resulting commit. No power at SS or FF, and no glitch power.
+A clean ``make signoff SIGNOFF_FLAGS="--release -j 12"`` of the resulting
+commit was not run. No power at SS or FF, and no glitch power.
