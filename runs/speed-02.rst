@@ -29,24 +29,24 @@ Change
 Result
 ------
 
-============================== ================ ================
-Figure                         speed-01 (1.1)   speed-02
-============================== ================ ================
-gated flops with a hold mux    4,579 (46 groups) 1,504 (14 groups)
-low-water sum, cell levels     24               17
-cells after synthesis          72,575           70,681
-cells routed, area             80,629, 13,708.1 78,628, 13,432.7
-placement, 1 GHz / 850 MHz     +123.7 / +197.0  +136.8 / +236.6
-clock tree, 1 GHz / 850 MHz    +71.5 / +178.0   +69.4 / +216.0
-final, 1 GHz / 850 MHz         +87.8 / +196.0   +75.4 / +217.4
-hold after the ECO, flow       +5.1             +5.2
-tree-stage hold cells          1,091            1,159
-SLVT                           2.8%             2.4%
-insertion, SS                  266.9 ps         286.0 ps
-skew, SS                       54.3 ps          62.5 ps
-SRAM leads at SS               28.8 to 32.4 ps  25.5 to 33.7 ps
-port registers, SS             +14.6 ps         -20.7 ps
-============================== ================ ================
+============================== ================== ==================
+Figure                         speed-01 (1.1)     speed-02
+============================== ================== ==================
+gated flops with a hold mux    4,579 (46 groups)  1,504 (14 groups)
+low-water sum, cell levels     24                 17
+cells after synthesis          72,575             70,681
+cells routed, area             80,629, 13,708.1   78,628, 13,432.7
+placement, 1 GHz / 850 MHz     +123.7 / +197.0    +136.8 / +236.6
+clock tree, 1 GHz / 850 MHz    +71.5 / +178.0     +69.4 / +216.0
+final, 1 GHz / 850 MHz         +87.8 / +196.0     +75.4 / +217.4
+hold after the ECO, flow       +5.1               +5.2
+tree-stage hold cells          1,091              1,159
+SLVT                           2.8%               2.4%
+insertion, SS                  266.9 ps           286.0 ps
+skew, SS                       54.3 ps            62.5 ps
+SRAM leads at SS               28.8 to 32.4 ps    25.5 to 33.7 ps
+port registers, SS             +14.6 ps           -20.7 ps
+============================== ================== ==================
 
 The gate enables met +204.0, +95.3 and +154.4 ps at 1 GHz after placement,
 the tree and routing, the refill gate of the grant caches being the worst
