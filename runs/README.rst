@@ -212,7 +212,8 @@ takes only without ``--record``) compares its own.
      - 13,433 um2, 54.9%
    * - `signoff-06 <signoff-06.rst>`_
      - 0d392c4, clean checkout, ``make signoff``; ``pba_1000`` recorded again
-       at 7e0ccc9 on the same build; record at e6d6485
+       at 7e0ccc9 on the same build; record at e6d6485; release judged on
+       that build, and again by a clean release build of 8282196
      - whole sign-off run of both grades recorded, every own check, hand-off
        views of both grades read back
      - +81.9 at 1 GHz, +218.3 at 850 MHz (sign-off, SS); +75.4 in the flow

@@ -155,8 +155,47 @@ The ``pba`` release run followed on the same build and ended ``SIGNOFF PASS
 pba: 30 passed; not applicable: frozen, antenna, levels, faults``, with the
 lock and all 55 record items passing, in 51 minutes.
 
+Clean release build
+-------------------
+
+``make signoff SIGNOFF_FLAGS="--release -j 12"`` was then run on a fresh
+clone of commit 8282196 (the record of e6d6485 and documents only since),
+with an empty build folder and the locked limits beside it, from 23:10 to
+01:35 UTC (2 h 25 min, 12.9 GB at most). Synthesis and layout took 8
+minutes, the hand-off views and their read-backs 7, the ``pba`` run 59, the
+``pba_1000`` run 56 and the own checks 14. Every stage repeated the figures
+of the layout table above (+136.8, +69.4 and +75.4 ps at the three
+checkpoints; 78,628 cells; RC 979 of 1,000 endpoints, +0.4% of wire
+capacitance). The target ended with exit status 0. Lines from its output,
+some cut short:
+
+::
+
+  handoff: 12 views in build/handoff, all read back
+  SIGNOFF PASS pba: 30 passed; not applicable: frozen, antenna, levels, faults
+  SIGNOFF PASS pba_1000: 30 passed; not applicable: frozen, antenna, levels, faults
+  check_floorplan: 0 misses
+  check_clock: 0 misses
+  check-scan: PASS, 16 chains (15 gclk, 1 eclk) of 26 to 1286 flops, 22885 bits compared, 0 mismatches
+  check-xprop: PASS, 28 control outputs known from the release of each reset to gclk edge 400
+  check_margins: 0 misses
+  grade_margins: 0 misses
+  ok: SLVT share 2.40% of cells, cap 28%
+  check_vt: 0 misses
+  rc_check: 979 of the 1000 worst endpoints (97.9%) within 25 ps of extracted slack
+  rc_check: PASS
+  all     19307   15291   79.2%    850
+  gate-enables: PASS
+  equiv-previous: 30 jobs against release 1.1 (5172d3b), exit 0
+
+The equivalence check of the final netlist with the RTL (``make
+equiv-final``) ended equivalent. In both sign-off runs the lock passed 3 of 3 items and the record 55 of 55; the same
+six mutants survived as in the recorded runs (0, 21, 22, 99, 105 and 106).
+The clock-gating check (``make clock-gating``) found 79.2% of the flops
+gated, over its bar of 70%, and printed no miss; its table is the line that
+starts with ``all`` above.
+
 Not done
 --------
 
-A clean ``make signoff SIGNOFF_FLAGS="--release -j 12"`` of the resulting
-commit was not run. No power at SS or FF, and no glitch power.
+No power at SS or FF, and no glitch power.

@@ -18,20 +18,23 @@ east edges and the south band. Port groups are labelled at their edges. The
 `gclk` tree is drawn in yellow to the leaf buffers and in green from there,
 and `eclk` in magenta. The branches behind the 850 clock gates are left out.
 
-**Release 1.2 is recorded and passes its release runs.** Run signoff-06
-built commit 0d392c4 from a clean checkout with `make signoff`. The sign-off
-command passed the 850 MHz configuration (`SIGNOFF PASS pba: 29 passed`), and
-every own check and every read-back of the hand-off views passed. The 1 GHz
-configuration's power check failed in that run, because its workload ran the
-bench at the bench's default of 1.176 ns. The run was stopped, commit 7e0ccc9
-gives that workload 1.0 ns, and the configuration was run again with
-`--record` on the same build (`SIGNOFF PASS pba_1000: 29 passed`). Commit
-e6d6485 holds the record of both alone. The sign-off command with
-`--release -j 12` on that build at that commit then passed both
-configurations (`SIGNOFF PASS pba_1000: 30 passed` and `SIGNOFF PASS pba: 30
-passed`, the lock and all 55 record items of each among them). A clean
-`make signoff SIGNOFF_FLAGS="--release -j 12"` of the resulting commit has
-not been run yet.
+**Release 1.2 is signed off.** Run signoff-06 built commit 0d392c4 from a
+clean checkout with `make signoff`. The sign-off command passed the 850 MHz
+configuration (`SIGNOFF PASS pba: 29 passed`), and every own check and every
+read-back of the hand-off views passed. The 1 GHz configuration's power check
+failed in that run, because its workload ran the bench at the bench's
+default of 1.176 ns. The run was stopped, commit 7e0ccc9 gives that workload
+1.0 ns, and the configuration was run again with `--record` on the same
+build (`SIGNOFF PASS pba_1000: 29 passed`). Commit e6d6485 holds the record
+of both alone. The sign-off command with `--release -j 12` on that build at
+that commit then passed both configurations (`SIGNOFF PASS pba_1000: 30
+passed` and `SIGNOFF PASS pba: 30 passed`, the lock and all 55 record items
+of each among them). Last, `make signoff SIGNOFF_FLAGS="--release -j 12"` on
+a clean clone of commit 8282196, with an empty build folder, rebuilt
+everything in 2 h 25 min and ended in `SIGNOFF PASS pba: 30 passed` and
+`SIGNOFF PASS pba_1000: 30 passed`, each with the lock and all 55 record
+items, and with all twelve own checks and the read-backs of all twelve
+hand-off views passing (run signoff-06, section "Clean release build").
 
 ## Targets and results
 
@@ -85,7 +88,7 @@ They leave out the power for each SRAM that sign-off adds on the workload
 
 | Release | Commit | Built from | Run | What it holds |
 |---|---|---|---|---|
-| 1.2 | e6d6485 (record), both release runs passed | 0d392c4 | signoff-06 | the 1 GHz grade on the same layout (`pba_1000`), no hold mux behind a gate that opens only on the load (1,504 gated flops keep one, against 4,579), the low-water sum in carry-save rows, 1,168 hold cells, 82.3 mW at 850 MHz and 96.4 mW at 1 GHz on the workload |
+| 1.2 | e6d6485 (record); clean release build of 8282196 passed | 0d392c4 | signoff-06 | the 1 GHz grade on the same layout (`pba_1000`), no hold mux behind a gate that opens only on the load (1,504 gated flops keep one, against 4,579), the low-water sum in carry-save rows, 1,168 hold cells, 82.3 mW at 850 MHz and 96.4 mW at 1 GHz on the workload |
 | 1.1 | 5172d3b | 2ed7b70 | signoff-05 | clock gating throughout (79.2% of flops), the output buffers loaded only when a word is sent, the ECO's hold round limited to ends that miss, 1,397 hold cells, 82.8 mW on the workload |
 | 1.0 | 4757ae8 | 7f54413 | signoff-04 | the first signed-off block: 50.4% of flops gated, 1,695 hold cells, 88.7 mW on the workload |
 
@@ -188,12 +191,10 @@ Closed:
   idle before and after (power-01), and the release itself (signoff-05);
 - the 1 GHz grade: the paths of release 1.1 at 1,000 ps by class (speed-01),
   the RTL changes and their equivalence with release 1.1 (speed-02), and the
-  sign-off of both grades on one build with its record (signoff-06).
+  sign-off of both grades on one build with its record, its release runs
+  and a clean release build of commit 8282196 (signoff-06).
 
 Open:
-- The clean `make signoff SIGNOFF_FLAGS="--release -j 12"` of release 1.2's
-  resulting commit. The release runs on the build of run signoff-06 passed
-  for both configurations.
 - Six mutants of the new draw survive (27 of 30 and 17 of 20 caught, over
   the bars of 85% and 70%). Three change nothing that a port can show: a gate
   term stuck high, the reset of registers read only with their own valid, and
