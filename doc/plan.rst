@@ -562,3 +562,187 @@ pins, grid and taps, scan replacement, placement with scan stitching, clock
 tree, routing, fill and GDS, ECO on the routed database, and sign-off. The
 per-layer R and C for estimates are fitted to OpenRCX extraction of this
 block.
+
+Verification
+------------
+
+The testbench drives the eight core ports, the command stream and the event
+port, and checks every response, forwarded word and event against a
+reference model written from the PBA interface note. Twelve runs cover the
+block, each in its own subject. Where two requests meet on one page, bank,
+counter or queue, the run of that subject steers them into each other and
+counts the meeting at the ports: two deltas of one core to one page accepted
+and both unanswered, a page granted while the RELEASE that freed it is
+unanswered, and so on. At the end of a run every count that the run aims at is
+printed as a ``CASE`` line, and a count still at zero fails the run, so a later
+change to a run cannot leave a case unchecked. The plusarg ``+cut=NAME`` drops
+the stimulus of one case. It is never in the run list, and each of the 84
+counts was seen to fail its run once when cut.
+
+We changed the model in three places to follow the note. A delta that finds
+its page free is applied as if the count were 1 and leaves the page free, a
+later grant of that page keeps the count (both Pages and counts), and two
+ALLOCs may carry one tag (Requests). The model used to stop the run on the
+first and the last as bench errors, and a grant set the count to 1.
+
+In the table, the section is that of the PBA interface note, and each count
+is named ``run.case`` as the run prints it.
+
+============================ ================== ========= ==================================== ============================================
+Case                         Section            Run       Count                                Outcome and check
+============================ ================== ========= ==================================== ============================================
+one core, +1 then -1 at 256  Order and timing   hotpage   ``same_page_coreN_plus_then_minus``  the +1 refused, the -1 applied: status of
+                                                          for N from 0 to 7                    each response in the core's order
+one core, -1 then +1 at one  Pages and counts   hotpage   ``same_page_coreN_minus_then_plus``, the page freed, the +1 applied as if the
+                                                          ``plus_behind_freeing_minus``        count were 1: statuses, then +127, +127 and
+                                                                                               +1 on the free page, the +1 refused
+one core, +2 then -3 at one  Order and timing   hotpage   ``freeing_behind_plus``              the -3 frees the page: statuses, free-page
+                                                                                               count at the end
+one core, refused between    Order and timing   hotpage,  ``refused_between``                  +127, +127, +3, -100 from one, the +3
+                                                errors                                         refused: statuses in the core's order
+two cores, +1 each at 255    Order and timing   hotpage   ``two_cores_one_page``,              exactly one of the two refused, either one
+                                                          ``two_cores_one_refused``
+two cores, -1 each at two    Order and timing   hotpage   ``two_cores_free_page``              both applied, either frees the page:
+                                                                                               statuses, free-page count
+grant before free answered   Order and timing   stall     ``grant_before_free_answered``       a page freed by a delta on a stalled channel
+                                                                                               is granted only once free, and the delta is
+                                                                                               then answered OK
+free into a full bank        Pages and counts   errors    ``free_into_full_bank``              a RELEASE or DELTA freeing into a bank
+                                                                                               holding 1,024 pages: ERROR, the count stays
+                                                                                               0
+two frees, room for one      Pages and counts   errors    ``two_frees_room_for_one``           exactly one of two frees in one cycle
+                                                                                               refused
+several cores on one bank    Refills and steals steal     ``cores_sharing_home_bank``,         steal bank by rank, grant rate, no page
+                                                          ``cores_stealing_one_bank``          granted twice
+quota packet in a window     Configuration      config    ``quota_window_either``,             either value from t+1 to t+3, the new one
+                             packets                      ``quota_new_value_t4``               from t+4, the hit one cycle later
+ALLOC ahead of a RELEASE     Quota              quota     ``alloc_passes_release``             at the quota line: QUOTA, since only
+                                                                                               responses sent before it count
+ALLOC ahead of deltas        Order and timing   hotpage   ``alloc_ahead_of_delta``             ALLOC order among ALLOCs, delta statuses
+malformed between ALLOCs     Requests           errors    ``malformed_behind_alloc``           opcode 3, ALLOC of 0 or above 4: ERROR in
+                                                                                               ALLOC order
+two ALLOCs with one tag      Requests           errors    ``same_tag_allocs``                  answered in ALLOC order
+full event queue             Events             ereset    ``overflow_delivered``               the newest entry overwritten: four events,
+                                                                                               then the newest with its overflow bit
+gclk reset in mid-traffic    Resets             greset    ``reset_mid_traffic``,               no response to a dropped request, every port
+                                                          ``first_cycle_accepts``              ready and accepting in the first cycle after
+                                                                                               init
+gclk reset, event on offer   Resets             greset    ``gclk_reset_with_event_offered``    the old event, then PR_DONE
+gclk reset in a round        Resets             greset    ``reset_in_round``                   pr_req low, PR_DONE after init
+eclk reset                   Resets             ereset    ``eclk_reset_right_after_take``,     evt_valid low in reset, the event on offer
+                                                          ``eclk_reset_with_event_offered``,   delivered once after it
+                                                          ``eclk_reset_mid_traffic``
+pr_ack out of turn           Low water and      lowwater, ``ack_while_idle``,                  pr_ack while pr_req is low, a second pr_ack:
+                             partial render     greset    ``second_ack``                       the round waits for the missing core
+round close behind a delta   Low water and      lowwater  ``close_pairs`` (128),               every response owed to the round leaves by
+                             partial render               ``close_core1_n4``,                  CLOSE_LAG cycles after pr_req falls
+                                                          ``close_delayed_by_others``
+round with busy buffers      Low water and      lowwater  ``last_ack_with_every_buffer_busy``  the round closes, its RELEASEs are answered
+                             partial render
+every delta buffer full      Order and timing   stall     ``delta_buffer_full_coreN``          stalled channel: req_ready low after 22 or
+                                                          for N from 0 to 7                    more, every request answered
+stalled core, every mix      Order and timing   stall     ``most_deltas`` (25),                at most 26 accepted and not answered, which
+                                                          ``most_allocs`` (8),                 fails (below)
+                                                          ``most_allocs_behind_deltas`` (29),
+                                                          ``most_deltas_behind_allocs`` (29)
+every page once              ALLOC              exhaust   ``first_drain_pages`` (8,192)        no page twice, 1,024 of every bank
+chain at every depth         Order and timing   hotpage   ``chain_behind_fillers``,            P +1, D +1, P +1, P +127, P +127 behind 0 to
+                                                          ``chain_open_channel``,              11 deltas to other banks: the first +127
+                                                          ``chain_other_bank_between``         applied, the second refused
+deep chain, late delta       Order and timing   hotpage   ``deep_chain_late_delta``            deltas to one page deep in a stalled buffer,
+                                                                                               two responses out, then a late delta: every
+                                                                                               request answered, statuses in order
+chain across a round close   Low water and      hotpage   ``chain_across_round_close``         sent 1 to 6 cycles after all eight
+                             partial render                                                    acknowledgements: the first +127 applied,
+                                                                                               the second refused
+refused, then applied        RELEASE and DELTA  errors    ``refused_then_accepted``            DELTA -2 at one on bank 1, then DELTA +1 on
+                                                                                               bank 3, each behind 16 stalled deltas:
+                                                                                               ERROR, then OK
+PR_DONE behind a free        Low water and      lowwater  ``freeing_chain_sum``,               PR_DONE carries the LOW_WATER sum plus the
+                             partial render,              ``freeing_chain_sum_behind_others``  freed page, exactly
+                             Events
+round close, stalled core    Low water and      lowwater  ``close_with_stalled_response``      every request answered once
+                             partial render
+exact LOW_WATER sums         Low water and      lowwater  ``exact_low_water_sum``,             sums that are no multiple of four, exactly;
+                             partial render               ``no_round_at_threshold_edge``       no round with the threshold at the sum or
+                                                                                               below
+same stall limit per core    Order and timing   stall     ``same_limit_every_core``            every core stalled alone with deltas takes
+                                                                                               the same number
+one response out, one in     Order and timing   stall     ``one_out_one_in_releases``,         req_ready rises for one more request within
+                                                          ``one_out_one_in_allocs``            20 cycles
+ALLOC 1 behind ALLOCs of 4   ALLOC, Requests    stall     ``alloc_one_behind_stalled_allocs``  on a stalled channel: OK with one page,
+                                                                                               ERROR for the malformed requests behind it
+words behind cmd_out         Configuration      config    ``words_behind_stalled_output``,     with cmd_out_ready low, then pulsed: every
+                             packets                      ``words_through_pulsed_output``      word once, in order, unchanged
+new home for an empty bank   Refills and steals config    ``new_home_after_empty``             after 24 pages, every page from the new home
+                                                                                               bank
+edge of the near-bank window Refills and steals steal     ``near_bank_window_edge``            bank 7 at 63, 64 and 65 below the fullest:
+                                                                                               first steal from bank 7, 7 and 0
+pages on an empty pool       Refills and steals exhaust   ``pages_of_low_banks_found``,        a page of bank 0 and one of bank 1, then 16
+                                                          ``refill_after_hold_on_empty_pool``  of bank 7 freed under a refill hold: all
+                                                                                               granted again, none twice
+cache reads that wrap        ALLOC              latency   ``cache_reads_that_wrap``            distinct pages, none granted twice
+============================ ================== ========= ==================================== ============================================
+
+The round close is checked in one round for every core c and every n from 1
+to 16. Every core but c acknowledges with nothing open, then c sends n DELTAs
+back to back to one reference bank and acknowledges, and only then do the
+other cores send a DELTA each to that bank. The response of the delta whose
+write lets a round close leaves three cycles before the bench sees pr_req
+low, in every round where c's last delta is applied last (n of 3 and more), so
+``CLOSE_LAG`` is -3, with one cycle more for each response of c still ahead.
+For n of 1 and 2 the deltas of the other cores are applied last, and pr_req
+falls 17 cycles after c's last response.
+
+PR_DONE is queued only after every delta accepted up to the last
+acknowledgement has been applied, and it carries the free-count sum when it is
+queued, so the page freed by the last delta of a chain must be in that sum. We
+check it in 72 rounds: every core with chains of 1 to 8 deltas, and every core
+with a chain of 4 behind deltas of four other cores to the same reference bank.
+
+On an empty pool every cache refills from any bank that holds a page, and an
+ALLOC is answered with the pages that its cache holds. A page given back there
+can therefore reach any core, and an ALLOC of two may be answered with one
+page. The checks on the empty pool are that every page given back is granted
+again and none twice. The near-bank window of the steal rule counts a bank
+exactly 64 below the fullest as near, and the steal run finds it so.
+
+With its response channel stalled, a core must never have more than 26
+requests accepted and not answered. DELTAs alone reach 25 on every core, and
+ALLOCs alone 8. In the mixes each core splits its 30 requests at its own
+point. Core 5, sending 22 DELTAs and then 8 ALLOCs, has 27 in cycle 2,800 of
+the stall run and 28 at most, and core 6 with 24 DELTAs and 6 ALLOCs reaches
+29. DELTAs behind 4 to 6 ALLOCs reach 27 to 29 (cores 3 to 5). The check stays
+in the stall run, after every other check, and fails it. The miss is listed
+with the bench's pending items.
+
+Every run uses the bench's default gclk period of 1.176 ns (the 850 MHz
+grade). Only the 1 GHz grade's power workload runs the workload run at
+1.0 ns. We ran all twelve runs at 1.0 ns too: every ``FIGURE`` and ``CASE``
+line is the same as at 1.176 ns except the run's length in cycles, which moves
+by 1 to 1,100 cycles, because eclk keeps its 2.5 ns and the waits for the
+event port take more gclk cycles. The periods therefore change no result of
+the RTL bench, and only the power figure depends on the period.
+
+The times below are those of the RTL bench on the simulator, one run after
+another as ``make bench`` runs them, averaged over two passes before and after
+the cases above were added. The workload run also runs at 1.0 ns in the 1 GHz
+grade's power run.
+
+========= ========= =========== ==========
+Run       Period    Before (s)  After (s)
+========= ========= =========== ==========
+workload  1.176 ns  0.44        0.53
+latency   1.176 ns  0.44        0.73
+steal     1.176 ns  1.75        2.39
+lowwater  1.176 ns  0.35        3.59
+quota     1.176 ns  1.58        1.63
+errors    1.176 ns  1.06        1.71
+exhaust   1.176 ns  1.03        1.22
+hotpage   1.176 ns  0.45        2.32
+config    1.176 ns  0.33        0.53
+greset    1.176 ns  0.33        0.30
+ereset    1.176 ns  0.34        0.33
+stall     1.176 ns  0.40        1.38
+all                 8.5         16.6
+========= ========= =========== ==========

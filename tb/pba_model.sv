@@ -134,6 +134,9 @@ package pba_model;
     int early_grants;                  // pages granted before the response of the delta that freed them
     bit bank_full [BANKS];             // a test knows every page of the bank is back on its stack
     bit race [PAGES];                  // freed in the same cycle as another page into a bank with room for one
+    bit touch_free [PAGES];            // a test sends deltas to this free page on purpose
+    int free_stored [PAGES];           // stored count of a free page that such a delta changed
+    bit tag_reuse;                     // a test sends two ALLOCs with one tag
 
     int held [CORES];                  // quota counters
     int quota [CORES];
@@ -177,7 +180,10 @@ package pba_model;
       for (int p = 0; p < PAGES; p++) begin
         count[p] = 0;
         race[p] = 0;
+        touch_free[p] = 0;
+        free_stored[p] = 0;
       end
+      tag_reuse = 0;
       in_use = 0;
       granted = 0;
       early_grants = 0;
@@ -279,7 +285,7 @@ package pba_model;
       request.applied = 0;
       request.result = ST_OK;
       request.either = 0;
-      if (tag_busy(core, request.tag))
+      if (tag_busy(core, request.tag) && !(tag_reuse && request.ordered))
         fail($sformatf("bench: core %0d reused tag %0d", core, request.tag));
       outstanding[core].push_back(request);
       if (request.ordered)
@@ -362,7 +368,7 @@ package pba_model;
       request = outstanding[core][index];
       bank = request.page / BANK_PAGES;
       current = count[request.page];
-      next = (current == 0 ? 1 : current) + request.delta;
+      next = (current == 0 ? 1 + free_stored[request.page] : current) + request.delta;
       outstanding[core][index].applied = 1;
       outstanding[core][index].either = race[request.page];
       if (next > MAX_COUNT || next < 0) begin
@@ -376,9 +382,15 @@ package pba_model;
         outstanding[core][index].result = ST_ERROR;
         return 0;
       end
-      if (current == 0)
+      if (current == 0 && !touch_free[request.page])
         fail($sformatf("bench: core %0d tag %0d changes the free page %0d", core, request.tag, request.page));
       outstanding[core][index].result = ST_OK;
+
+      // A delta that finds the page free is applied as if its count were 1, and the page stays free.
+      if (current == 0) begin
+        free_stored[request.page] = next - 1;
+        return 0;
+      end
       count[request.page] = next;
       if (next == 0) begin
         in_use--;
@@ -489,7 +501,8 @@ package pba_model;
             if (count[page] != 0)
               fail($sformatf("%s granted page %0d, which holds %0d references", name, page, count[page]));
             else begin
-              count[page] = 1;
+              count[page] = 1 + free_stored[page];
+              free_stored[page] = 0;
               in_use++;
               bank_in_use[page / BANK_PAGES]++;
               bank_full[page / BANK_PAGES] = 0;

@@ -129,6 +129,13 @@ module pba_tb;
   localparam int STALL_MOST = 26;
   localparam int STALL_UNORDERED = 7;      // finished-delta slots, output entries, the buffer's response register
   localparam int STALL_SETTLE = 120;
+  // The response of the delta whose write lets a round close leaves the port three cycles before
+  // pr_req is seen low (lowwater run, figure close_lag_most), so that is the latest a response
+  // owed to the round may leave, one cycle later for each response of its core still ahead of it.
+  localparam int CLOSE_LAG = -3;
+  localparam int CHAIN_CLOSE_CORES = 8;     // cores that send a chain across a round close
+  localparam int FREEING_CHAIN_MOST = 8;    // longest freeing chain ahead of a round close
+  localparam int SHARE_WINDOW = 16;         // cycles within which two grants from one bank count as meeting
   localparam int PROGRESS_LIMIT = 500;
   localparam int EVENT_WAIT_LIMIT = 40;     // eclk cycles between deliveries
   localparam real CROSSING_NS = 12.0;
@@ -148,6 +155,7 @@ module pba_tb;
   localparam int READY_ON = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_OFF = 2;
+  localparam int READY_PULSE = 3;          // high one cycle in four
 
   pba_reference model = new();
   string  run_name;
@@ -156,6 +164,7 @@ module pba_tb;
   int     error_limit = 1;
   bit     audit = 1;                       // count the free pages at the end of the run
   int     trace_core = -1;                 // prints the transfers of one core
+  bit     sweep_trace = 0;
 
   int     gen_mode [CORES];
   int     alloc_size [CORES];
@@ -169,9 +178,11 @@ module pba_tb;
   int     hot_busy [CORES];
   int     hot_sign [CORES];
   int     rsp_mode [CORES];
+  bit     rsp_script [CORES][$];           // rsp_ready of the next cycles, ahead of rsp_mode
 
   // PAGE BOOKKEEPING
   logic [63:0] pending [CORES][$];
+  bit     pending_keep [CORES][$];         // the word carries its own tag
   int     idle_pages [CORES][REF_BANKS][$];
   int     raised_pages [CORES][REF_BANKS][$];
   int     extra [PAGES];                   // count above one for generator pages
@@ -192,6 +203,25 @@ module pba_tb;
   int     delta_out [CORES];
   int     silent [CORES];
   response_t responses [CORES][$];
+
+  // CASE COUNTS
+  int     case_count [string];
+  string  case_aims [$];
+  string  cut_case = "";
+  string  deferred [string];               // checks reported last in the run
+  bit     tag_older_same_page [CORES][256];
+  bit     tag_other_core [CORES][256];
+  longint bank_grant_edge [CORES][BANKS];
+  bit     grant_once_open = 0;
+  bit     grant_seen [PAGES];
+  int     grant_seen_count = 0;
+  string  stall_mix = "";
+  int     stall_limit [CORES];             // DELTAs accepted before req_ready fell, one core stalled
+  int     stall_most [string][CORES];      // largest number open on a stalled core, by mix
+  longint stall_over [string][CORES];      // first cycle above the bound, by mix
+  longint ack_edge [CORES];
+  realtime evt_taken_at = -100.0;
+  int     chain_page [CORES][20];          // pages of the directed chains, each at one reference
 
   // MEASUREMENT WINDOW
   bit     window_open = 0;
@@ -294,6 +324,254 @@ module pba_tb;
     check_errors();
   endfunction
 
+  // CASE COUNTING AT THE PORTS
+  function automatic void aim(string name);
+    case_aims.push_back(name);
+    if (!case_count.exists(name))
+      case_count[name] = 0;
+  endfunction
+
+  function automatic void hit(string name, int value = 1);
+    if (!case_count.exists(name))
+      case_count[name] = 0;
+    case_count[name] += value;
+  endfunction
+
+  function automatic void reach(string name, int value);
+    if (!case_count.exists(name) || value > case_count[name])
+      case_count[name] = value;
+  endfunction
+
+  // +cut=NAME drops the stimulus of one case, to show that its count then fails the run.
+  function automatic bit cut(string name);
+    return cut_case == name;
+  endfunction
+
+  // A check that may fail records its first miss and fails the run only at its end, after
+  // every other check of the run has had its turn.
+  function automatic void defer(string key, string text);
+    if (!deferred.exists(key)) begin
+      deferred[key] = text;
+      $display("MISS at %0.3f ns: %s", $realtime, text);
+    end
+  endfunction
+
+  function automatic void report_cases();
+    bit known;
+    known = cut_case == "";
+    foreach (case_aims[i]) begin
+      $display("CASE %s.%s %0d", run_name, case_aims[i], case_count[case_aims[i]]);
+      if (case_aims[i] == cut_case)
+        known = 1;
+    end
+    foreach (case_aims[i])
+      if (case_count[case_aims[i]] == 0)
+        model.fail($sformatf("case %s.%s was never reached", run_name, case_aims[i]));
+    if (!known)
+      model.fail($sformatf("+cut=%s names no case of run %s", cut_case, run_name));
+    foreach (deferred[key])
+      model.fail(deferred[key]);
+    report_stall_bound();
+  endfunction
+
+  function automatic string sign_name(int value);
+    if (value > 0)
+      return "plus";
+    if (value < 0)
+      return "minus";
+    return "zero";
+  endfunction
+
+  // A new DELTA or RELEASE is compared with the unanswered ones to the same page. The count that
+  // an older delta of the same core leaves assumes that no delta between is refused.
+  function automatic void note_accept(int c, logic [63:0] word);
+    logic [7:0] tag;
+    logic [1:0] opcode;
+    int page;
+    int value;
+    int older;
+    int prior;
+    int projected;
+    tag = word[7:0];
+    opcode = word[9:8];
+    tag_older_same_page[c][tag] = 0;
+    tag_other_core[c][tag] = 0;
+    if (opcode == OP_ALLOC || opcode == OP_RESERVED) begin
+      if (model.tag_busy(c, tag))
+        hit("same_tag_allocs");
+      if (alloc_out[c] > 0 && (opcode == OP_RESERVED || word[12:10] == 0 || word[12:10] > 4))
+        hit("malformed_behind_alloc");
+      return;
+    end
+
+    page = word[28:16];
+    value = (opcode == OP_RELEASE) ? -1 : int'($signed(word[39:32]));
+    older = -1;
+    projected = model.count[page];
+    prior = projected;
+    for (int i = 0; i < model.outstanding[c].size(); i++)
+      if (!model.outstanding[c][i].ordered && !model.outstanding[c][i].applied && model.outstanding[c][i].page == page) begin
+        older = i;
+        prior = projected;
+        projected = model.step_count(projected, model.outstanding[c][i].delta);
+      end
+    if (older >= 0) begin
+      tag_older_same_page[c][tag] = 1;
+      hit($sformatf("same_page_core%0d_%s_then_%s", c, sign_name(model.outstanding[c][older].delta), sign_name(value)));
+      if (model.outstanding[c][older].delta < 0 && prior > 0 && projected == 0 && value > 0)
+        hit("plus_behind_freeing_minus");
+      if (model.outstanding[c][older].delta > 0 && projected > 0 && projected + value == 0)
+        hit("freeing_behind_plus");
+    end
+
+    for (int o = 0; o < CORES; o++)
+      if (o != c)
+        for (int i = 0; i < model.outstanding[o].size(); i++)
+          if (!model.outstanding[o][i].ordered && model.outstanding[o][i].page == page) begin
+            tag_other_core[c][tag] = 1;
+            tag_other_core[o][model.outstanding[o][i].tag] = 1;
+          end
+    if (tag_other_core[c][tag])
+      hit("two_cores_one_page");
+  endfunction
+
+  // Seen before the model takes the response, while the older requests are still listed.
+  function automatic void note_response_order(int c, logic [63:0] word);
+    int index;
+    int older_release;
+    logic [1:0] status;
+    index = -1;
+    for (int i = 0; i < model.outstanding[c].size(); i++)
+      if (index < 0 && model.outstanding[c][i].tag == word[7:0])
+        index = i;
+    if (index < 0 || !model.outstanding[c][index].ordered || model.outstanding[c][index].bad)
+      return;
+    status = word[9:8];
+    window_check(c, model.outstanding[c][index]);
+    older_release = 0;
+    for (int i = 0; i < index; i++)
+      if (!model.outstanding[c][i].ordered) begin
+        hit("alloc_ahead_of_delta");
+        if (model.outstanding[c][i].delta < 0)
+          older_release += model.outstanding[c][i].delta;
+      end
+    if (status == ST_QUOTA && older_release < 0
+        && model.held[c] + model.outstanding[c][index].count > model.quota[c]
+        && model.held[c] + older_release + model.outstanding[c][index].count <= model.quota[c])
+      hit("alloc_passes_release");
+  endfunction
+
+  // An ALLOC whose quota outcome differs between the old and the new value of a packet.
+  function automatic void window_check(int c, request_t request);
+    longint written;
+    bit over_old;
+    bit over_new;
+    written = model.quota_written[c];
+    over_old = model.held[c] + request.count > model.quota_before[c];
+    over_new = model.held[c] + request.count > model.quota[c];
+    if (over_old == over_new)
+      return;
+    if (request.accepted > written && request.accepted < written + CONFIG_LATENCY)
+      hit("quota_window_either");
+    if (request.accepted == written + CONFIG_LATENCY)
+      hit("quota_new_value_t4");
+  endfunction
+
+  function automatic void note_response(int c, response_t response, longint edge_index);
+    int page;
+    int bank;
+    bit younger;
+    if (response.opcode == OP_ALLOC && response.status == ST_OK) begin
+      for (int i = 0; i < response.pages; i++) begin
+        page = response.page[i];
+        if (page < 0)
+          continue;
+        bank = page / BANK_PAGES;
+        for (int d = 0; d < CORES; d++)
+          if (d != c && edge_index - bank_grant_edge[d][bank] <= SHARE_WINDOW) begin
+            if (bank != model.home[c] && bank != model.home[d])
+              hit("cores_stealing_one_bank");
+            if (bank == model.home[c] && bank == model.home[d])
+              hit("cores_sharing_home_bank");
+          end
+        bank_grant_edge[c][bank] = edge_index;
+        if (grant_once_open) begin
+          if (grant_seen[page] && grant_seen_count < PAGES)
+            fail($sformatf("page %0d granted a second time after init while only %0d pages had been granted", page, grant_seen_count));
+          if (!grant_seen[page])
+            grant_seen_count++;
+          grant_seen[page] = 1;
+        end
+      end
+      return;
+    end
+    if (response.opcode != OP_RELEASE && response.opcode != OP_DELTA)
+      return;
+
+    younger = 0;
+    for (int i = 0; i < model.outstanding[c].size(); i++)
+      if (!model.outstanding[c][i].ordered && model.outstanding[c][i].page == response.target)
+        younger = 1;
+    if (response.status == ST_ERROR && tag_older_same_page[c][response.word[7:0]] && younger)
+      hit("refused_between");
+    if (response.status == ST_ERROR && model.bank_full[response.target / BANK_PAGES])
+      hit("free_into_full_bank");
+    if (tag_other_core[c][response.word[7:0]]) begin
+      if (response.status == ST_ERROR)
+        hit("two_cores_one_refused");
+      if (response.status == ST_OK && response.delta < 0 && model.count[response.target] == 0)
+        hit("two_cores_free_page");
+    end
+  endfunction
+
+  // A page granted while the RELEASE or DELTA that freed it waits on a stalled response channel.
+  function automatic void note_early_grant(response_t response);
+    for (int k = 0; k < response.pages; k++)
+      for (int o = 0; o < CORES; o++)
+        for (int i = 0; i < model.outstanding[o].size(); i++)
+          if (!model.outstanding[o][i].ordered && model.outstanding[o][i].applied
+              && model.outstanding[o][i].page == response.page[k] && rsp_mode[o] == READY_OFF)
+            hit("grant_before_free_answered");
+  endfunction
+
+  // A stalled core must never hold more than the bound of requests accepted and not answered.
+  function automatic void check_stall_bound(longint edge_index);
+    int open_count;
+    string mix;
+    for (int c = 0; c < CORES; c++)
+      if (rsp_mode[c] == READY_OFF) begin
+        open_count = model.outstanding[c].size();
+        mix = stall_mix == "" ? "mixed" : stall_mix;
+        if (stall_mix != "")
+          reach({"most_", stall_mix}, open_count);
+        if (!stall_most.exists(mix))
+          for (int d = 0; d < CORES; d++) begin
+            stall_most[mix][d] = 0;
+            stall_over[mix][d] = -1;
+          end
+        if (open_count > stall_most[mix][c])
+          stall_most[mix][c] = open_count;
+        if (open_count > STALL_MOST && stall_over[mix][c] < 0) begin
+          stall_over[mix][c] = edge_index;
+          $display("MISS at %0.3f ns: core %0d has %0d requests accepted and not answered with its response channel stalled (%s)",
+                   $realtime, c, open_count, mix);
+        end
+      end
+  endfunction
+
+  function automatic void report_stall_bound();
+    string cores;
+    foreach (stall_most[mix]) begin
+      cores = "";
+      for (int c = 0; c < CORES; c++)
+        if (stall_over[mix][c] >= 0)
+          cores = {cores, $sformatf(" core %0d from cycle %0d, at most %0d;", c, stall_over[mix][c], stall_most[mix][c])};
+      if (cores != "")
+        model.fail($sformatf("stalled core bound, %s: requests accepted and not answered with the response channel stalled exceed the %0d of the interface note:%s",
+                             mix, STALL_MOST, cores));
+    end
+  endfunction
+
   // GCLK SIDE, ONE STEP EACH CYCLE
   // Inputs change and outputs are sampled at the falling edge, so every transfer is known half a
   // cycle before the rising edge that makes it.
@@ -349,6 +627,7 @@ module pba_tb;
       if (ordered[c])
         take_response(c, edge_index);
     drive_requests(edge_index);
+    check_stall_bound(edge_index);
     step_commands(edge_index);
     step_rounds(edge_index);
     if (window_open)
@@ -381,9 +660,17 @@ module pba_tb;
 
   // The cores are reset with the allocator, so the bench drops its own requests too.
   function automatic void begin_gclk_reset(longint edge_index);
+    for (int c = 0; c < CORES; c++)
+      if (model.outstanding[c].size() > 0)
+        hit("reset_mid_traffic");
+    if (evt_seen_valid && !evt_seen_fire && erst_n)
+      hit("gclk_reset_with_event_offered");
+    if (round_open)
+      hit("reset_in_round");
     model.gclk_reset(evt_seen_valid && erst_n, edge_index);
     for (int c = 0; c < CORES; c++) begin
       pending[c].delete();
+      pending_keep[c].delete();
       gen_mode[c] = GEN_OFF;
       for (int b = 0; b < REF_BANKS; b++) begin
         idle_pages[c][b].delete();
@@ -460,7 +747,9 @@ module pba_tb;
   // RESPONSE CHANNELS
   function automatic void drive_response_ready();
     for (int c = 0; c < CORES; c++)
-      case (rsp_mode[c])
+      if (rsp_script[c].size() > 0)
+        rsp_ready[c] = rsp_script[c].pop_front();
+      else case (rsp_mode[c])
         READY_OFF: rsp_ready[c] = 1'b0;
         READY_RANDOM: rsp_ready[c] = ($urandom_range(0, 3) != 0);
         default: rsp_ready[c] = 1'b1;
@@ -490,13 +779,19 @@ module pba_tb;
     logic [7:0] tag;
     int role;
     int page;
+    int early;
     tag = rsp_data[c][7:0];
     role = tag_role[c][tag];
     page = tag_page[c][tag];
     tag_role[c][tag] = ROLE_NONE;
     if (c == trace_core)
       $display("cycle %0d core %0d response %h", edge_index, c, rsp_data[c]);
+    note_response_order(c, rsp_data[c]);
+    early = model.early_grants;
     response = model.respond(c, rsp_data[c], edge_index, held_edge);
+    if (model.early_grants > early)
+      note_early_grant(response);
+    note_response(c, response, edge_index);
     responses[c].push_back(response);
     answered[c]++;
     silent[c] = 0;
@@ -564,6 +859,7 @@ module pba_tb;
         req_wait[c] = 0;
         if (c == trace_core)
           $display("cycle %0d core %0d request %h", edge_index, c, req_data[c]);
+        note_accept(c, req_data[c]);
         model.accept(c, req_data[c], edge_index);
         accepted[c]++;
         if (window_open) begin
@@ -586,8 +882,17 @@ module pba_tb;
     logic [63:0] word;
     int role;
     int page;
+    bit keep;
+    keep = pending[c].size() > 0 && pending_keep[c][0];
     if (!next_request(c, word, role, page))
       return;
+    if (keep) begin
+      tag_role[c][word[7:0]] = role;
+      tag_page[c][word[7:0]] = page;
+      req_data[c] = word;
+      req_valid[c] = 1'b1;
+      return;
+    end
     for (int i = 0; i < 256 && model.tag_busy(c, tag_next[c]); i++)
       tag_next[c]++;
     word[7:0] = tag_next[c];
@@ -604,6 +909,7 @@ module pba_tb;
     word = '0;
     if (pending[c].size() > 0) begin
       word = pending[c].pop_front();
+      void'(pending_keep[c].pop_front());
       return 1;
     end
     case (gen_mode[c])
@@ -686,6 +992,7 @@ module pba_tb;
       fail($sformatf("cmd_in_ready %b or cmd_out_valid %b unknown", cmd_in_ready, cmd_out_valid));
     case (cmd_mode)
       READY_OFF: cmd_out_ready = 1'b0;
+      READY_PULSE: cmd_out_ready = (cycle % 4 == 0);
       READY_RANDOM: cmd_out_ready = $urandom_range(0, 1);
       default: cmd_out_ready = 1'b1;
     endcase
@@ -776,9 +1083,24 @@ module pba_tb;
     for (int c = 0; c < CORES; c++) begin
       pr_ack[c] = ack_request[c];
       ack_request[c] = 0;
-      if (pr_ack[c] && high)
+      if (pr_ack[c] && !high)
+        hit("ack_while_idle");
+      if (pr_ack[c] && high && acked[c])
+        hit("second_ack");
+      if (pr_ack[c] && high && !acked[c]) begin
         acked[c] = 1'b1;
+        ack_edge[c] = edge_index;
+        if (acked == 8'hFF && every_buffer_busy())
+          hit("last_ack_with_every_buffer_busy");
+      end
     end
+  endfunction
+
+  function automatic bit every_buffer_busy();
+    for (int c = 0; c < CORES; c++)
+      if (delta_out[c] == 0)
+        return 0;
+    return 1;
   endfunction
 
   function automatic void check_progress();
@@ -802,8 +1124,16 @@ module pba_tb;
 
   function automatic void eclk_step();
     if (!erst_n) begin
-      if (ereset_cycles == 0)
+      if (ereset_cycles == 0) begin
         model.eclk_reset();
+        if (evt_seen_valid && !evt_seen_fire)
+          hit("eclk_reset_with_event_offered");
+        if (evt_taken_at > 0 && $realtime - evt_taken_at < 3 * eclk_period)
+          hit("eclk_reset_right_after_take");
+        for (int c = 0; c < CORES; c++)
+          if (model.outstanding[c].size() > 0 && eclk_acted)
+            hit("eclk_reset_mid_traffic");
+      end
       ereset_cycles++;
       if (ereset_cycles >= RESET_ACTS) begin
         eclk_acted = 1;
@@ -842,6 +1172,9 @@ module pba_tb;
     evt_seen_fire = evt_valid === 1'b1 && evt_ready;
     if (evt_seen_fire) begin
       model.deliver(evt_data, evt_offered, $realtime, CROSSING_NS);
+      if (evt_data[14])
+        hit("overflow_delivered");
+      evt_taken_at = $realtime;
       events_taken++;
       event_wait = 0;
     end else if (model.events_waiting() > 0 && evt_mode == READY_ON)
@@ -906,6 +1239,9 @@ module pba_tb;
       rsp_seen_fire[c] = 0;
       first_accept[c] = -1;
       ack_request[c] = 0;
+      ack_edge[c] = -1;
+      for (int b = 0; b < BANKS; b++)
+        bank_grant_edge[c][b] = -1000;
       for (int t = 0; t < 256; t++)
         tag_role[c][t] = ROLE_NONE;
     end
@@ -922,6 +1258,12 @@ module pba_tb;
 
   task automatic send(input int c, input logic [63:0] word);
     pending[c].push_back(word);
+    pending_keep[c].push_back(0);
+  endtask
+
+  task automatic send_tagged(input int c, input logic [63:0] word);
+    pending[c].push_back(word);
+    pending_keep[c].push_back(1);
   endtask
 
   task automatic alloc(input int c, input int count);
@@ -960,8 +1302,14 @@ module pba_tb;
       for (int c = 0; c < CORES; c++)
         quiet = quiet && core_quiet(c);
     end
-    if (!quiet)
+    if (!quiet) begin
+      for (int c = 0; c < CORES; c++)
+        if (!core_quiet(c))
+          $display("core %0d: %0d to send, req_valid %b, req_ready %b, %0d open, the oldest accepted in cycle %0d",
+                   c, pending[c].size(), req_valid[c], req_ready[c], model.outstanding[c].size(),
+                   model.outstanding[c].size() > 0 ? model.outstanding[c][0].accepted : -1);
       fail($sformatf("requests still open after %0d cycles", limit));
+    end
   endtask
 
   task automatic stop_generators();
@@ -1219,6 +1567,7 @@ module pba_tb;
     tick(4);
     figure_count("cycles", cycle);
     figure_count("init_cycles", init_longest);
+    report_cases();
     if (model.errors > 0)
       stop_failed();
     $display("BENCH PASS");
@@ -1297,7 +1646,27 @@ module pba_tb;
     longint previous;
     int first;
     bit stream_done;
+    int sequences [3][$];
+    aim("cache_reads_that_wrap");
     start_run();
+
+    // cache reads that wrap, one core at a time with the other ports idle
+    // Five ALLOCs of 3, a pause of 30 cycles and three ALLOCs of 4, then two other sequences.
+    sequences[0] = '{3, 3, 3, 3, 3, 0, 4, 4, 4};
+    sequences[1] = '{3, 3, 3, 4, 4, 4, 4};
+    sequences[2] = '{2, 3, 4, 4};
+    for (int c = 0; c < CORES && !cut("cache_reads_that_wrap"); c++)
+      for (int k = 0; k < 3; k++) begin
+        foreach (sequences[k][i])
+          if (sequences[k][i] == 0) begin
+            wait_core(c);
+            tick(30);
+          end else
+            alloc(c, sequences[k][i]);
+        wait_core(c);
+        tick(20);
+        hit("cache_reads_that_wrap");
+      end
     tick(60);
 
     // hits from full caches
@@ -1432,8 +1801,13 @@ module pba_tb;
     int total;
     int bank;
     real grants;
+    aim("cores_sharing_home_bank");
+    aim("cores_stealing_one_bank");
+    aim("near_bank_window_edge");
     start_run();
     tick(40);
+    if (cut("cores_sharing_home_bank") || cut("cores_stealing_one_bank"))
+      return;
     for (int c = 1; c < 4; c++)
       configure(REG_HOME, c, 0);
     for (int c = 0; c < 4; c++) begin
@@ -1551,6 +1925,59 @@ module pba_tb;
       end
     end
     figure_count("steal_rank_cases_judged", judged);
+
+    // the edge of the near-bank window, 63, 64 and 65 below the fullest bank
+    for (int below = 63; below <= 65 && !cut("near_bank_window_edge"); below++)
+      near_window_edge(below);
+  endtask
+
+  // Cores 0 to 5 take one ALLOC of 4, so banks 0 to 5 hold 1,004 pages once the caches refill,
+  // and core 7 takes 17, so bank 7 holds 940, 64 below them. One page given back to bank 7 makes
+  // 63, one given back to bank 0 makes 65. Core 6 then empties its home bank and must first steal
+  // from the bank of rank 6 among the near banks: bank 7 while it is within 64 of the fullest,
+  // bank 0 when it is not.
+  task automatic near_window_edge(input int below);
+    int first;
+    int stolen;
+    int bank;
+    int expected;
+    pulse_greset();
+    configure(REG_THRESHOLD, 0, 0);
+    for (int c = 0; c < 6; c++)
+      alloc(c, 4);
+    for (int k = 0; k < 17; k++)
+      alloc(7, 4);
+    wait_all();
+    tick(40);
+    if (below == 63)
+      release_page(7, take_page(7, -1));
+    if (below == 65)
+      release_page(0, take_page(0, -1));
+    wait_all();
+    tick(20);
+    first = responses[6].size();
+    alloc_size[6] = 4;
+    token_rate[6] = 4.0;
+    gen_mode[6] = GEN_ALLOC;
+    stolen = -1;
+    for (int i = 0; i < 1500 && stolen < 0; i++) begin
+      tick();
+      for (int r = first; r < responses[6].size() && stolen < 0; r++)
+        for (int j = 0; j < responses[6][r].pages; j++) begin
+          bank = responses[6][r].page[j] / BANK_PAGES;
+          if (bank != 6 && stolen < 0)
+            stolen = bank;
+        end
+      first = responses[6].size();
+    end
+    stop_generators();
+    wait_all();
+    expected = below <= 64 ? 7 : 0;
+    figure_count($sformatf("steal_bank_%0d_below", below), stolen);
+    if (stolen != expected)
+      fail($sformatf("core 6 first stole from bank %0d with bank 7 %0d below the fullest, expected bank %0d", stolen, below, expected));
+    else
+      hit("near_bank_window_edge");
   endtask
 
   // RUN: LOW WATER, TWO ROUNDS BACK TO BACK
@@ -1560,9 +1987,27 @@ module pba_tb;
     longint acked_edge;
     int page;
     int expected_sum;
+    aim("ack_while_idle");
+    aim("second_ack");
+    aim("last_ack_with_every_buffer_busy");
+    aim("close_pairs");
+    aim("close_core1_n4");
+    aim("close_delayed_by_others");
+    aim("exact_low_water_sum");
+    aim("no_round_at_threshold_edge");
+    aim("freeing_chain_sum");
+    aim("freeing_chain_sum_behind_others");
+    aim("close_with_stalled_response");
     start_run();
     evt_mode = READY_RANDOM;
     tick(40);
+    if (!cut("exact_low_water_sum"))
+      exact_low_water();
+
+    // core 7 acknowledges while pr_req is low, so round 1 must still wait for it
+    if (!cut("ack_while_idle"))
+      ack(CORES - 1);
+    tick(4);
     configure(REG_THRESHOLD, 0, 7800);
     low_water_sum = '{7800 - 160, 7799};
     for (int c = 0; c < CORES; c++) begin
@@ -1611,7 +2056,8 @@ module pba_tb;
     low_water_sum = '{expected_sum - CORES * DEPTH, expected_sum};
     for (int c = 0; c < CORES - 1; c++)
       ack(c);
-    ack(0);
+    if (!cut("second_ack"))
+      ack(0);
     tick(12);
     if (!round_open)
       fail("round closed after seven acknowledgements");
@@ -1636,6 +2082,8 @@ module pba_tb;
         page = take_page(c, -1);
       end
     end
+    if (cut("last_ack_with_every_buffer_busy"))
+      wait_all();
     acked_edge = 0;
     for (int i = 0; i < 400 && acked != 8'hFF; i++) begin
       for (int c = 0; c < CORES; c++)
@@ -1658,6 +2106,250 @@ module pba_tb;
       fail($sformatf("%0d rounds seen, expected 2", rounds));
     for (int c = 0; c < CORES; c++)
       call(c, request_word(0, OP_ALLOC, 1, 0, 0), ST_OK, "ALLOC after the rounds");
+
+    close_sweep();
+
+    // exact PR_DONE sums behind a freeing chain
+    evt_mode = READY_ON;
+    for (int c = 0; c < CORES && !cut("freeing_chain_sum"); c++)
+      for (int n = 1; n <= FREEING_CHAIN_MOST; n++)
+        freeing_chain(c, n, 0);
+    for (int c = 0; c < CORES && !cut("freeing_chain_sum_behind_others"); c++)
+      freeing_chain(c, 4, 1);
+
+    // a round closes while a stalled core holds its responses
+    wait_events();
+    for (int c = 0; c < CORES && !cut("close_with_stalled_response"); c++)
+      close_with_stalled_core(c);
+  endtask
+
+  // EXACT LOW_WATER SUMS
+  // With nothing in flight and every cache full, the registered sum is the free count of the
+  // model less 16 pages a cache. Cores 6 and 7 hold 60 and 72 pages and give back a few at a time,
+  // so the sum is no multiple of four. In the second and third pattern a threshold at the sum and
+  // one below it must start no round before one above it does.
+  task automatic exact_low_water();
+    int expected_sum;
+    int threshold;
+    int give_back [3][2];
+    give_back = '{'{3, 1}, '{2, 3}, '{5, 2}};
+    for (int k = 0; k < 15; k++)
+      alloc(6, 4);
+    for (int k = 0; k < 18; k++)
+      alloc(7, 4);
+    wait_all();
+    tick(40);
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int k = 0; k < give_back[pattern][0]; k++)
+        release_page(6, take_page(6, -1));
+      for (int k = 0; k < give_back[pattern][1]; k++)
+        release_page(7, take_page(7, -1));
+      wait_all();
+      tick(20);
+      expected_sum = PAGES - model.in_use - CORES * DEPTH;
+      threshold = expected_sum + 1;
+      if (pattern == 0) begin
+        threshold = 8000;
+        if (expected_sum >= threshold)
+          fail($sformatf("bench: free sum %0d is not below 8000", expected_sum));
+      end else if (!cut("no_round_at_threshold_edge")) begin
+        configure(REG_THRESHOLD, 0, pattern == 1 ? expected_sum : expected_sum - 1);
+        tick(30);
+        if (round_open)
+          fail($sformatf("round started with the threshold at %0d and the free sum at %0d", model.threshold, expected_sum));
+        hit("no_round_at_threshold_edge");
+      end
+      low_water_sum = '{expected_sum, expected_sum};
+      done_sum = '{expected_sum, expected_sum};
+      configure(REG_THRESHOLD, 0, threshold);
+      wait_round(1, 40);
+      configure(REG_THRESHOLD, 0, 512);
+      ack_all();
+      wait_round(0, 40);
+      wait_events();
+      hit("exact_low_water_sum");
+    end
+    for (int c = 6; c < CORES; c++)
+      for (int page = take_page(c, -1); page >= 0; page = take_page(c, -1))
+        release_page(c, page);
+    wait_all();
+    tick(20);
+    rounds = 0;
+  endtask
+
+  // Core c sends n deltas back to back to a page at one reference, the last of them freeing it,
+  // and every core acknowledges in the next cycle. The round must wait for the free, so PR_DONE
+  // carries one page more than LOW_WATER. With others set, four other cores first send two
+  // DELTA 0 each to pages of the same reference bank.
+  task automatic freeing_chain(input int c, input int n, input bit others);
+    int page;
+    int free;
+    int held;
+    int value;
+    int other;
+    if (model.events_waiting() > 2)
+      wait_events();
+    page = take_page(c, -1);
+    free = PAGES - model.in_use - CORES * DEPTH;
+    low_water_sum = '{free, free};
+    done_sum = '{free + 1, free + 1};
+    configure(REG_THRESHOLD, 0, 16383);
+    wait_round(1, 40);
+    if (others)
+      for (int k = 1; k <= 4; k++) begin
+        other = (c + k) % CORES;
+        delta(other, idle_pages[other][page % REF_BANKS][0], 0);
+        delta(other, idle_pages[other][page % REF_BANKS][1], 0);
+      end
+    held = 1;
+    for (int i = 0; i < n; i++) begin
+      value = (i == n - 1) ? -held : (i % 2 == 0 ? 1 : -1);
+      delta(c, page, value);
+      held += value;
+    end
+    for (int i = 0; i < 100 && (pending[c].size() > 0 || !req_fire[c]); i++)
+      tick();
+    ack_all();
+    configure(REG_THRESHOLD, 0, 0);
+    close_rounds();
+    wait_all();
+    hit(others ? "freeing_chain_sum_behind_others" : "freeing_chain_sum");
+  endtask
+
+  // One core stalls its response channel with seven DELTA +1 (three to one page), and a round
+  // opens, is acknowledged and closes before the channel opens again. Every request is answered
+  // once.
+  task automatic close_with_stalled_core(input int c);
+    int page [5];
+    int order [7];
+    order = '{0, 1, 0, 2, 0, 3, 4};
+    for (int k = 0; k < 5; k++)
+      page[k] = take_page(c, -1);
+    rsp_mode[c] = READY_OFF;
+    for (int k = 0; k < 7; k++)
+      delta(c, page[order[k]], 1);
+    tick(60);
+    configure(REG_THRESHOLD, 0, 16383);
+    wait_round(1, 40);
+    ack_all();
+    configure(REG_THRESHOLD, 0, 0);
+    close_rounds();
+    wait_events();
+    rsp_mode[c] = READY_ON;
+    wait_core(c);
+    for (int k = 0; k < 5; k++)
+      if (model.count[page[k]] > 1)
+        delta(c, page[k], 1 - model.count[page[k]]);
+    wait_core(c);
+    for (int k = 0; k < 5; k++)
+      idle_pages[c][page[k] % REF_BANKS].push_back(page[k]);
+    hit("close_with_stalled_response");
+  endtask
+
+  // ROUND CLOSE BEHIND A LATE DELTA
+  // With the threshold above any sum, rounds follow each other. In each one, every core but c
+  // acknowledges with nothing open, then c sends n DELTAs back to back to one reference bank and
+  // acknowledges last. The other cores then load that bank, so the last of the n deltas is applied
+  // late, and pr_req must not fall before it. Each of the n responses must leave by CLOSE_LAG
+  // cycles after pr_req is seen low, plus one cycle for each response of c that left after the
+  // fall and ahead of it.
+  task automatic close_sweep();
+    int pages [CORES][REF_BANKS][$];
+    int c;
+    int n;
+    int bank;
+    int first;
+    int ahead;
+    int lag;
+    int worst;
+    int after_fall;
+    longint last_ack;
+    longint others_first;
+    longint last_answer;
+    response_t response;
+    evt_mode = READY_ON;
+    hold_pages(80);
+    for (int core = 0; core < CORES; core++)
+      for (int b = 0; b < REF_BANKS; b++) begin
+        pages[core][b] = idle_pages[core][b];
+        if (pages[core][b].size() < 16)
+          fail($sformatf("bench: core %0d holds %0d pages of reference bank %0d", core, pages[core][b].size(), b));
+      end
+    configure(REG_THRESHOLD, 0, 16'hFFFF);
+    worst = -1000;
+    after_fall = 0;
+    for (int k = 0; k < CORES * 16; k++) begin
+      c = k % CORES;
+      n = k / CORES + 1;
+      bank = (c + n) % REF_BANKS;
+      if (cut("close_pairs") || (cut("close_core1_n4") && c == 1 && n == 4))
+        continue;
+      wait_round(1, 100);
+      wait_all();
+      if (model.events_waiting() > 2)
+        wait_events();
+      for (int o = 0; o < CORES; o++)
+        if (o != c)
+          ack_request[o] = 1;
+      tick();
+      first = responses[c].size();
+      for (int i = 0; i < n; i++)
+        delta(c, pages[c][bank][i], 0);
+      for (int i = 0; i < 100 && (pending[c].size() > 0 || !req_fire[c]); i++)
+        tick();
+      ack_request[c] = 1;
+      tick();
+      last_ack = ack_edge[c];
+      if (!cut("close_delayed_by_others"))
+        for (int o = 0; o < CORES; o++)
+          if (o != c)
+            delta(o, pages[o][bank][0], 0);
+      wait_round(0, 600);
+      wait_all();
+
+      others_first = -1;
+      for (int o = 0; o < CORES; o++)
+        if (o != c)
+          for (int i = 0; i < responses[o].size(); i++)
+            if (responses[o][i].accepted > last_ack && (others_first < 0 || responses[o][i].answered < others_first))
+              others_first = responses[o][i].answered;
+      ahead = 0;
+      last_answer = 0;
+      for (int i = first; i < responses[c].size(); i++) begin
+        response = responses[c][i];
+        if (response.accepted > last_ack)
+          fail($sformatf("bench: core %0d sent a delta after its acknowledgement", c));
+        lag = response.answered - fall_edge;
+        if (lag - ahead > worst)
+          worst = lag - ahead;
+        if (lag > CLOSE_LAG + ahead)
+          defer("close_lag", $sformatf("core %0d with %0d deltas before its acknowledgement in cycle %0d: DELTA accepted in cycle %0d answered in cycle %0d, %0d cycles after pr_req fell in cycle %0d, with %0d responses ahead of it; the bound is %0d",
+                                       c, n, last_ack, response.accepted, response.answered, lag, fall_edge, ahead, CLOSE_LAG + ahead));
+        if (lag > 0) begin
+          ahead++;
+          after_fall++;
+        end
+        if (response.answered > last_answer)
+          last_answer = response.answered;
+      end
+      if (responses[c].size() - first != n)
+        fail($sformatf("bench: core %0d has %0d of its %0d DELTAs answered", c, responses[c].size() - first, n));
+      if (sweep_trace)
+        $display("close sweep: core %0d, %0d deltas, acknowledged in cycle %0d, pr_req low in cycle %0d, last response in cycle %0d, first response of another core in cycle %0d",
+                 c, n, last_ack, fall_edge, last_answer, others_first);
+      if (others_first >= 0 && others_first < last_answer)
+        hit("close_delayed_by_others");
+      hit("close_pairs");
+      if (c == 1 && n == 4)
+        hit("close_core1_n4");
+    end
+    figure_count("close_lag_most", worst);
+    figure_count("close_responses_after_fall", after_fall);
+    wait_round(1, 100);
+    configure(REG_THRESHOLD, 0, 512);
+    ack_all();
+    wait_round(0, 600);
+    wait_all();
   endtask
 
   // RUN: QUOTA
@@ -1669,6 +2361,7 @@ module pba_tb;
     int held;
     int short_page [CORES];
     audit = 0;
+    aim("alloc_passes_release");
     start_run();
     tick(40);
 
@@ -1688,6 +2381,8 @@ module pba_tb;
     // releases and an ALLOC in flight together
     for (int k = 0; k < 3; k++)
       release_page(0, take_page(0, -1));
+    if (cut("alloc_passes_release"))
+      wait_core(0);
     alloc(0, 3);
     alloc(0, 1);
     wait_core(0);
@@ -1736,6 +2431,18 @@ module pba_tb;
     call(4, request_word(0, OP_DELTA, 0, idle_pages[4][0][0], -127), ST_OK, "DELTA -127 from saturation");
     call(4, request_word(0, OP_ALLOC, 1, 0, 0), ST_OK, "ALLOC 1 below saturation");
 
+    // An ALLOC from the cache is answered ahead of the RELEASE sent before it, so the page that
+    // the RELEASE gives back is not yet counted and the ALLOC is refused.
+    if (!cut("alloc_passes_release")) begin
+      call(5, request_word(0, OP_ALLOC, 4, 0, 0), ST_OK, "ALLOC 4 for core 5");
+      configure(REG_QUOTA, 5, 4);
+      release_page(5, take_page(5, -1));
+      alloc(5, 1);
+      wait_core(5);
+      call(5, request_word(0, OP_ALLOC, 1, 0, 0), ST_OK, "ALLOC 1 behind the answered RELEASE");
+      configure(REG_QUOTA, 5, 16'hFFFF);
+    end
+
     // every counter up to the quota that a gclk reset leaves
     // 257 pages raised by 254 each, one of them by 253 instead, hold 65,534 references.
     pulse_greset();
@@ -1782,12 +2489,28 @@ module pba_tb;
     int first_accepted [CORES];
     int first_response [CORES];
     int many_pages [CORES][$];
+    bit pipelined;
+    aim("refused_between");
+    aim("malformed_behind_alloc");
+    aim("same_tag_allocs");
+    aim("free_into_full_bank");
+    aim("two_frees_room_for_one");
+    aim("refused_then_accepted");
+    pipelined = !cut("refused_between");
     start_run();
     tick(40);
 
+    // a refused delta on reference bank 1, then an applied one from the same buffer place
+    // One core at a time, so no other delta reaches reference banks 0 and 1 in between.
+    if (!cut("refused_then_accepted")) begin
+      hold_pages(40);
+      for (int c = 0; c < CORES; c++)
+        refused_then_accepted(c);
+    end
+
     // overflow and underflow, pipelined on one page of every core
     hold_pages(2);
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < CORES && pipelined; c++) begin
       page = take_page(c, -1);
       first_response[c] = responses[c].size();
       delta(c, page, 127);
@@ -1802,7 +2525,7 @@ module pba_tb;
     end
     wait_all();
     limit_statuses = '{ST_OK, ST_OK, ST_OK, ST_ERROR, ST_ERROR, ST_OK, ST_OK, ST_ERROR, ST_OK};
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < CORES && pipelined; c++) begin
       responses_in_request_order(c, first_response[c], ordered);
       for (int k = 0; k < 9; k++)
         if (ordered[k].status != limit_statuses[k])
@@ -1850,14 +2573,14 @@ module pba_tb;
     // through its whole buffer. An ALLOC arrives while the buffer is full. Deltas to one page are
     // applied one after another, so the buffers are given 500 cycles to reach the stalled limit.
     hold_pages(1);
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < CORES && pipelined; c++) begin
       full_page[c] = take_page(c, -1);
       delta(c, full_page[c], 127);
       delta(c, full_page[c], 127);
       delta(c, full_page[c], 1);
     end
     wait_all();
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < CORES && pipelined; c++) begin
       rsp_mode[c] = READY_OFF;
       first_accepted[c] = accepted[c];
       for (int k = 0; k < 30; k++) begin
@@ -1867,14 +2590,14 @@ module pba_tb;
       end
     end
     tick(500);
-    for (int c = 0; c < CORES; c++)
+    for (int c = 0; c < CORES && pipelined; c++)
       if (req_ready[c] !== 1'b0 || accepted[c] - first_accepted[c] < STALL_LEAST || accepted[c] - first_accepted[c] > STALL_MOST)
         fail($sformatf("core %0d: req_ready %b with %0d requests accepted since its response channel stalled",
                        c, req_ready[c], accepted[c] - first_accepted[c]));
     for (int c = 0; c < CORES; c++)
       rsp_mode[c] = READY_ON;
     wait_all();
-    for (int c = 0; c < CORES; c++) begin
+    for (int c = 0; c < CORES && pipelined; c++) begin
       delta(c, full_page[c], -128);
       delta(c, full_page[c], -127);
       release_page(c, full_page[c]);
@@ -1882,21 +2605,36 @@ module pba_tb;
     wait_all();
 
     // malformed requests keep ALLOC order
-    first = responses[1].size();
-    alloc(1, 1);
-    send(1, request_word(0, OP_RESERVED, 1, 7, 0));
-    alloc(1, 2);
-    alloc(1, 0);
-    alloc(1, 4);
-    alloc(1, 5);
-    alloc(1, 7);
-    word = request_word(0, OP_RESERVED, 2, 0, 0);
-    send(1, word);
-    wait_core(1);
-    statuses = '{ST_OK, ST_ERROR, ST_OK, ST_ERROR, ST_OK, ST_ERROR, ST_ERROR, ST_ERROR};
-    for (int k = 0; k < 8; k++)
-      if (responses[1][first + k].status != statuses[k])
-        fail($sformatf("malformed request step %0d answered %0d, expected %0d", k, responses[1][first + k].status, statuses[k]));
+    if (!cut("malformed_behind_alloc")) begin
+      first = responses[1].size();
+      alloc(1, 1);
+      send(1, request_word(0, OP_RESERVED, 1, 7, 0));
+      alloc(1, 2);
+      alloc(1, 0);
+      alloc(1, 4);
+      alloc(1, 5);
+      alloc(1, 7);
+      word = request_word(0, OP_RESERVED, 2, 0, 0);
+      send(1, word);
+      wait_core(1);
+      statuses = '{ST_OK, ST_ERROR, ST_OK, ST_ERROR, ST_OK, ST_ERROR, ST_ERROR, ST_ERROR};
+      for (int k = 0; k < 8; k++)
+        if (responses[1][first + k].status != statuses[k])
+          fail($sformatf("malformed request step %0d answered %0d, expected %0d", k, responses[1][first + k].status, statuses[k]));
+    end
+
+    // two ALLOCs with one tag, answered in their order
+    if (!cut("same_tag_allocs")) begin
+      first = responses[2].size();
+      model.tag_reuse = 1;
+      send_tagged(2, request_word(8'h5A, OP_ALLOC, 1, 0, 0));
+      send_tagged(2, request_word(8'h5A, OP_ALLOC, 3, 0, 0));
+      wait_core(2);
+      model.tag_reuse = 0;
+      if (responses[2][first].pages != 1 || responses[2][first + 1].pages != 3)
+        fail($sformatf("two ALLOCs with tag 8'h5A for one and three pages answered with %0d and %0d pages",
+                       responses[2][first].pages, responses[2][first + 1].pages));
+    end
 
     // every bank three pages short of full under a refill hold
     configure(REG_THRESHOLD, 0, 16'hFFFF);
@@ -1922,14 +2660,16 @@ module pba_tb;
       model.bank_full[b] = 1;
     end
     first = kept[7][2];
-    call(7, request_word(0, OP_RELEASE, 0, first, 0), ST_ERROR, "RELEASE into a full bank");
-    call(7, request_word(0, OP_DELTA, 0, first, -1), ST_ERROR, "DELTA -1 into a full bank");
-    call(7, request_word(0, OP_DELTA, 0, 7 * BANK_PAGES + 513, -3), ST_ERROR, "DELTA -3 on a free page");
-    for (int c = 0; c < CORES; c++)
-      for (int b = 0; b < BANKS; b++)
-        for (int r = 0; r < REF_BANKS; r++)
-          release_page(c, b * BANK_PAGES + 600 + 4 * c + r);
-    wait_all();
+    if (!cut("free_into_full_bank")) begin
+      call(7, request_word(0, OP_RELEASE, 0, first, 0), ST_ERROR, "RELEASE into a full bank");
+      call(7, request_word(0, OP_DELTA, 0, first, -1), ST_ERROR, "DELTA -1 into a full bank");
+      call(7, request_word(0, OP_DELTA, 0, 7 * BANK_PAGES + 513, -3), ST_ERROR, "DELTA -3 on a free page");
+      for (int c = 0; c < CORES; c++)
+        for (int b = 0; b < BANKS; b++)
+          for (int r = 0; r < REF_BANKS; r++)
+            release_page(c, b * BANK_PAGES + 600 + 4 * c + r);
+      wait_all();
+    end
     for (int b = 0; b < BANKS; b++)
       model.bank_full[b] = 0;
     configure(REG_THRESHOLD, 0, 512);
@@ -1948,7 +2688,7 @@ module pba_tb;
     wait_round(1, 20);
     drain_caches();
     keep_own_pages(1, kept);
-    for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS && !cut("two_frees_room_for_one"); b++) begin
       page = kept[b][0];
       twice = b * BANK_PAGES + 1000 + (page + 2) % REF_BANKS;
       model.race[page] = 1;
@@ -1959,10 +2699,50 @@ module pba_tb;
       refused = (last_response(b).status == ST_ERROR) + (last_response((b + 4) % CORES).status == ST_ERROR);
       if (refused != 1)
         fail($sformatf("bank %0d with room for one page refused %0d of two frees in one cycle", b, refused));
+      hit("two_frees_room_for_one");
     end
     pulse_greset();
     for (int c = 0; c < CORES; c++)
       call(c, request_word(0, OP_ALLOC, 4, 0, 0), ST_OK, "ALLOC after the gclk reset");
+  endtask
+
+  // Sixteen DELTA +1 to reference banks 2 and 3, the first seven 60 cycles ahead, then one delta
+  // to another bank: DELTA -2 to a page of bank 1 at one reference (refused), and in a second
+  // pass DELTA +1 to a page of bank 3 (applied). The response channel is stalled throughout.
+  task automatic refused_then_accepted(input int c);
+    int filler [16];
+    int low;
+    int high;
+    for (int i = 0; i < 16; i++)
+      filler[i] = take_page(c, 2 + i % 2);
+    low = take_page(c, 1);
+    high = take_page(c, 3);
+    if (low < 0 || high < 0 || filler[15] < 0)
+      fail($sformatf("bench: core %0d holds too few pages of reference banks 1 to 3", c));
+    for (int pass = 0; pass < 2; pass++) begin
+      rsp_mode[c] = READY_OFF;
+      for (int i = 0; i < 7; i++)
+        delta(c, filler[i], 1);
+      tick(60);
+      for (int i = 7; i < 16; i++)
+        delta(c, filler[i], 1);
+      if (pass == 0)
+        delta(c, low, -2);
+      else
+        delta(c, high, 1);
+      settle_stall(100);
+      rsp_mode[c] = READY_ON;
+      wait_core(c);
+    end
+    for (int i = 0; i < 16; i++)
+      delta(c, filler[i], -2);
+    delta(c, high, -1);
+    wait_core(c);
+    for (int i = 0; i < 16; i++)
+      idle_pages[c][filler[i] % REF_BANKS].push_back(filler[i]);
+    idle_pages[c][1].push_back(low);
+    idle_pages[c][3].push_back(high);
+    hit("refused_then_accepted");
   endtask
 
   // RUN: POOL EXHAUSTION
@@ -1974,9 +2754,44 @@ module pba_tb;
     int earlier;
     int page;
     int freed;
+    int bank_pages [BANKS];
+    aim("first_drain_pages");
+    aim("pages_of_low_banks_found");
+    aim("refill_after_hold_on_empty_pool");
     start_run();
     tick(40);
     configure(REG_THRESHOLD, 0, 0);
+
+    // every page once
+    // From init the whole pool is granted with nothing freed, so each of its pages comes exactly
+    // once. A gclk reset then frees them all for the rest of the run.
+    if (!cut("first_drain_pages")) begin
+      for (int p = 0; p < PAGES; p++)
+        grant_seen[p] = 0;
+      grant_seen_count = 0;
+      grant_once_open = 1;
+      for (int c = 0; c < CORES; c++) begin
+        alloc_size[c] = 4;
+        token_rate[c] = 4.0;
+        gen_mode[c] = GEN_ALLOC;
+      end
+      for (int i = 0; i < 3000 && model.in_use < PAGES; i++)
+        tick();
+      tick(40);
+      stop_generators();
+      wait_all();
+      grant_once_open = 0;
+      for (int b = 0; b < BANKS; b++)
+        bank_pages[b] = 0;
+      for (int p = 0; p < PAGES; p++)
+        bank_pages[p / BANK_PAGES] += grant_seen[p];
+      for (int b = 0; b < BANKS; b++)
+        if (bank_pages[b] != BANK_PAGES)
+          fail($sformatf("%0d pages of bank %0d granted after init before the pool ran dry", bank_pages[b], b));
+      hit("first_drain_pages", grant_seen_count);
+      pulse_greset();
+      configure(REG_THRESHOLD, 0, 0);
+    end
     start = cycle;
 
     // frees and pops meet in every bank
@@ -2067,6 +2882,105 @@ module pba_tb;
     call(6, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC at quota on the empty pool");
     configure(REG_QUOTA, 6, 16'hFFFF);
     call(6, request_word(0, OP_ALLOC, 1, 0, 0), ST_EMPTY, "ALLOC below quota on the empty pool");
+
+    // one page in each of banks 0 and 1, then 16 pages of bank 7 freed under a refill hold
+    if (!cut("pages_of_low_banks_found"))
+      low_banks_on_empty_pool();
+    if (!cut("refill_after_hold_on_empty_pool"))
+      refill_after_hold();
+  endtask
+
+  // Returns a page of bank that some core holds, preferring core first, and the core in holder.
+  function automatic int held_page_of(int bank, int first, output int holder);
+    int c;
+    int page;
+    for (int k = 0; k < CORES; k++) begin
+      c = (first + k) % CORES;
+      for (int r = 0; r < REF_BANKS; r++)
+        for (int i = 0; i < idle_pages[c][r].size(); i++)
+          if (idle_pages[c][r][i] / BANK_PAGES == bank) begin
+            page = idle_pages[c][r][i];
+            idle_pages[c][r].delete(i);
+            holder = c;
+            return page;
+          end
+    end
+    holder = -1;
+    return -1;
+  endfunction
+
+  // Every core asks for one page at a time until the pages in list have all been granted again.
+  task automatic find_pages(input int list [$], input string what);
+    bit found;
+    for (int attempt = 0; attempt < 12; attempt++) begin
+      found = 1;
+      foreach (list[i])
+        if (model.count[list[i]] == 0)
+          found = 0;
+      if (found)
+        break;
+      for (int c = 0; c < CORES; c++)
+        alloc(c, 1);
+      wait_all();
+    end
+    foreach (list[i])
+      if (model.count[list[i]] == 0)
+        fail($sformatf("page %0d (%s) not granted again on the empty pool", list[i], what));
+  endtask
+
+  // Core 4 gives back a page of bank 0 and one of bank 1 and asks for two. Any core's cache may
+  // take them, since every cache refills from any bank that holds a page, so core 4 may be
+  // answered with one, two or none. All cores then ask until both are granted again.
+  task automatic low_banks_on_empty_pool();
+    int list [$];
+    int holder;
+    int page;
+    list = {};
+    for (int bank = 0; bank < 2; bank++) begin
+      page = held_page_of(bank, 4, holder);
+      if (page < 0)
+        fail($sformatf("bench: no core holds a page of bank %0d", bank));
+      release_page(holder, page);
+      list.push_back(page);
+    end
+    wait_all();
+    alloc(4, 2);
+    wait_core(4);
+    find_pages(list, "banks 0 and 1");
+    hit("pages_of_low_banks_found");
+  endtask
+
+  // Core 7 gives back three pages of bank 7 and asks for them, then gives back 16 more while a
+  // round holds every refill. After the round closes it asks for 16, and all cores then ask until
+  // every one of the 19 is granted again, none twice.
+  task automatic refill_after_hold();
+    int list [$];
+    int holder;
+    int page;
+    list = {};
+    for (int k = 0; k < 19; k++) begin
+      page = held_page_of(7, 7, holder);
+      if (page < 0)
+        fail("bench: too few pages of bank 7 held");
+      if (k == 3) begin
+        wait_all();
+        alloc(7, 3);
+        wait_core(7);
+        configure(REG_THRESHOLD, 0, 16383);
+        wait_round(1, 40);
+      end
+      release_page(holder, page);
+      list.push_back(page);
+    end
+    wait_all();
+    configure(REG_THRESHOLD, 0, 0);
+    ack_all();
+    wait_round(0, 100);
+    for (int k = 0; k < 4; k++)
+      alloc(7, 4);
+    wait_core(7);
+    find_pages(list, "bank 7");
+    hit("refill_after_hold_on_empty_pool");
   endtask
 
   // RUN: HOT PAGE
@@ -2079,12 +2993,49 @@ module pba_tb;
     int bank;
     int others;
     real other_rate;
+    for (int c = 0; c < CORES; c++) begin
+      aim($sformatf("same_page_core%0d_plus_then_minus", c));
+      aim($sformatf("same_page_core%0d_minus_then_plus", c));
+    end
+    aim("plus_behind_freeing_minus");
+    aim("freeing_behind_plus");
+    aim("refused_between");
+    aim("two_cores_one_page");
+    aim("two_cores_one_refused");
+    aim("two_cores_free_page");
+    aim("alloc_ahead_of_delta");
+    aim("chain_behind_fillers");
+    aim("chain_open_channel");
+    aim("chain_other_bank_between");
+    aim("deep_chain_late_delta");
+    aim("chain_across_round_close");
     start_run();
     tick(40);
     for (int c = 0; c < CORES; c++)
       for (int k = 0; k < 16; k++)
         alloc(c, 4);
     wait_all();
+    tick(40);
+    same_page_orders();
+
+    // same-page chains at every depth of the delta buffer
+    take_chain_pages(14, 2);
+    for (int fillers = 0; fillers < 12 && !cut("chain_behind_fillers"); fillers++)
+      chain_behind_fillers(fillers, 1, 0, "chain_behind_fillers");
+    if (!cut("chain_open_channel"))
+      chain_behind_fillers(9, 0, 0, "chain_open_channel");
+    for (int fillers = 0; fillers < 12 && !cut("chain_other_bank_between"); fillers += 5)
+      chain_behind_fillers(fillers, 1, 1, "chain_other_bank_between");
+    return_chain_pages(14);
+    take_chain_pages(17, 1);
+    for (int form = 0; form < 2 && !cut("deep_chain_late_delta"); form++)
+      deep_chain(form);
+    return_chain_pages(17);
+    take_chain_pages(5, 4);
+    for (int k = 1; k <= 6 && !cut("chain_across_round_close"); k++)
+      for (int c = 0; c < CHAIN_CLOSE_CORES; c++)
+        chain_across_close(c, k);
+    return_chain_pages(5);
 
     hot = -1;
     mate = -1;
@@ -2111,7 +3062,8 @@ module pba_tb;
       alloc_size[c] = 0;
       delta_credit[c] = 12;
       bank_mask[c] = 4'hF & ~(4'b1 << bank);
-      if (c < 4) begin
+      if (c < 4 && !cut("two_cores_one_page") && !cut($sformatf("same_page_core%0d_plus_then_minus", c))
+          && !cut($sformatf("same_page_core%0d_minus_then_plus", c))) begin
         hot_page[c] = (c == 3) ? mate : hot;
         hot_left[c] = 24;
         hot_sign[c] = -1;
@@ -2147,8 +3099,11 @@ module pba_tb;
     // every core aims at one reference bank
     // Each core keeps more deltas waiting than its buffer holds, all to different pages of that
     // bank, so every buffer stays full and picks its oldest entry in every cycle.
+    // A few ALLOCs ride along and are answered ahead of the waiting deltas.
     for (int c = 0; c < CORES; c++) begin
-      alloc_size[c] = 0;
+      alloc_size[c] = cut("alloc_ahead_of_delta") ? 0 : 1;
+      token_rate[c] = 0.05;
+      tokens[c] = 0.0;
       delta_credit[c] = 24;
       bank_mask[c] = 4'b1 << bank;
       gen_mode[c] = GEN_MIXED;
@@ -2162,6 +3117,303 @@ module pba_tb;
     figure("one_bank_merges_per_cycle", rate(window_merges, window_cycles));
     if (hundredths(window_merges, window_cycles) < 0.5)
       fail($sformatf("%0d deltas to one reference bank answered in %0d cycles, below one every two cycles", window_merges, window_cycles));
+  endtask
+
+  // ONE PAGE, SEVERAL DELTAS
+  // Each core works on six pages of its own, in steps whose statuses change when two deltas of one
+  // page swap. No ALLOC is sent and every cache is full, so a page freed here stays in its bank.
+  //   0: +1 then -1 at 256, refused then applied
+  //   1: -1 then +1 at a count of one, the page freed and then raised as if its count were 1
+  //   2: +2 then -3 at one, the -3 frees the page
+  //   3: +127, +127, +3, -100 from one, the +3 refused between the others
+  //   4: +1 from this core and +1 from the next at 255, exactly one refused
+  //   5: -1 from this core and -1 from the next at two, the page freed
+  task automatic same_page_orders();
+    int page [CORES][6];
+    bit plus_minus [CORES];
+    bit minus_plus [CORES];
+    bit between;
+    bit freeing;
+    bit shared_top;
+    bit shared_free;
+    int mark [CORES];
+    int partner;
+    int refused;
+    int holder [CORES];
+    between = !cut("refused_between");
+    freeing = !cut("freeing_behind_plus");
+    shared_top = !cut("two_cores_one_page") && !cut("two_cores_one_refused");
+    shared_free = !cut("two_cores_one_page") && !cut("two_cores_free_page");
+    for (int c = 0; c < CORES; c++) begin
+      plus_minus[c] = !cut($sformatf("same_page_core%0d_plus_then_minus", c));
+      minus_plus[c] = !cut($sformatf("same_page_core%0d_minus_then_plus", c)) && !cut("plus_behind_freeing_minus");
+      for (int k = 0; k < 6; k++)
+        page[c][k] = take_page(c, -1);
+    end
+
+    // set up
+    for (int c = 0; c < CORES; c++) begin
+      if (plus_minus[c]) begin
+        delta(c, page[c][0], 127);
+        delta(c, page[c][0], 127);
+        delta(c, page[c][0], 1);
+      end
+      if (shared_top) begin
+        delta(c, page[c][4], 127);
+        delta(c, page[c][4], 127);
+      end
+      if (shared_free)
+        delta(c, page[c][5], 1);
+    end
+    wait_all();
+
+    // the pairs
+    for (int c = 0; c < CORES; c++) begin
+      mark[c] = responses[c].size();
+      partner = (c + 1) % CORES;
+      if (plus_minus[c]) begin
+        delta(c, page[c][0], 1);
+        delta(c, page[c][0], -1);
+      end
+      if (minus_plus[c]) begin
+        model.touch_free[page[c][1]] = 1;
+        delta(c, page[c][1], -1);
+        delta(c, page[c][1], 1);
+      end
+      if (plus_minus[c] && freeing) begin
+        delta(c, page[c][2], 2);
+        delta(c, page[c][2], -3);
+      end
+      if (plus_minus[c] && between) begin
+        delta(c, page[c][3], 127);
+        delta(c, page[c][3], 127);
+        delta(c, page[c][3], 3);
+        delta(c, page[c][3], -100);
+      end
+      if (shared_top) begin
+        model.race[page[c][4]] = 1;
+        delta(c, page[c][4], 1);
+        delta(partner, page[c][4], 1);
+      end
+      if (shared_free) begin
+        delta(c, page[c][5], -1);
+        delta(partner, page[c][5], -1);
+      end
+    end
+    wait_all();
+
+    // which core of each pair had its +1 at 255 applied
+    for (int c = 0; c < CORES; c++) begin
+      holder[c] = -1;
+      refused = 0;
+      model.race[page[c][4]] = 0;
+      if (!shared_top)
+        continue;
+      for (int k = 0; k < 2; k++) begin
+        partner = (c + k) % CORES;
+        for (int i = mark[partner]; i < responses[partner].size(); i++)
+          if (responses[partner][i].target == page[c][4] && responses[partner][i].delta == 1) begin
+            if (responses[partner][i].status == ST_ERROR)
+              refused++;
+            else
+              holder[c] = partner;
+          end
+      end
+      if (refused != 1 || holder[c] < 0)
+        fail($sformatf("two +1 from cores %0d and %0d on page %0d at 255 references: %0d refused", c, (c + 1) % CORES, page[c][4], refused));
+    end
+
+    // The freed-then-raised page holds two references while free: +127, +127 reach 256 and the
+    // +1 after them is refused.
+    for (int c = 0; c < CORES; c++) begin
+      if (plus_minus[c]) begin
+        delta(c, page[c][0], -127);
+        delta(c, page[c][0], -127);
+      end
+      if (minus_plus[c]) begin
+        delta(c, page[c][1], 127);
+        delta(c, page[c][1], 127);
+        delta(c, page[c][1], 1);
+      end
+      if (plus_minus[c] && between) begin
+        delta(c, page[c][3], -127);
+        delta(c, page[c][3], -27);
+      end
+      if (shared_top) begin
+        delta(c, page[c][4], -127);
+        delta(c, page[c][4], -127);
+        delta(holder[c], page[c][4], -1);
+      end
+    end
+    wait_all();
+
+    // back to a free page with a stored count of zero
+    for (int c = 0; c < CORES; c++)
+      if (minus_plus[c]) begin
+        delta(c, page[c][1], -127);
+        delta(c, page[c][1], -127);
+        delta(c, page[c][1], -1);
+      end
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      model.touch_free[page[c][1]] = 0;
+      for (int k = 0; k < 6; k++)
+        if (model.count[page[c][k]] == 1)
+          idle_pages[c][page[c][k] % REF_BANKS].push_back(page[c][k]);
+        else if (model.count[page[c][k]] != 0)
+          fail($sformatf("bench: page %0d of core %0d ends step %0d with %0d references", page[c][k], c, k, model.count[page[c][k]]));
+    end
+  endtask
+
+  // Waits for the open round to close, and closes one that opened behind it before the threshold
+  // packet took effect.
+  task automatic close_rounds();
+    tick(8);
+    if (round_open && acked == 8'h00)
+      ack_all();
+    wait_round(0, 100);
+  endtask
+
+  // Takes count pages of every core for the chains: the first same of them in reference bank
+  // c mod 4, the others from the other three banks in turn.
+  task automatic take_chain_pages(input int count, input int same);
+    int bank;
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < count; k++) begin
+        bank = c % REF_BANKS;
+        if (k >= same)
+          bank = (bank + 1 + (k - same) % 3) % REF_BANKS;
+        chain_page[c][k] = take_page(c, bank);
+        if (chain_page[c][k] < 0)
+          fail($sformatf("bench: core %0d has no page of reference bank %0d for a chain", c, bank));
+      end
+  endtask
+
+  task automatic return_chain_pages(input int count);
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < count; k++)
+        if (model.count[chain_page[c][k]] != 1)
+          fail($sformatf("bench: chain page %0d of core %0d ends with %0d references", chain_page[c][k], c, model.count[chain_page[c][k]]));
+        else
+          idle_pages[c][chain_page[c][k] % REF_BANKS].push_back(chain_page[c][k]);
+  endtask
+
+  // Every core sends P +1, D +1, P +1, P +127, P +127 behind some DELTA +1 to pages of the other
+  // reference banks, D in the bank of P, with an optional DELTA +1 to another bank after D. In the
+  // core's order the first +127 is applied and the second refused at 257.
+  task automatic chain_behind_fillers(input int fillers, input bit stalled, input bit gap, input string name);
+    int page;
+    for (int c = 0; c < CORES; c++) begin
+      page = chain_page[c][0];
+      if (stalled)
+        rsp_mode[c] = READY_OFF;
+      for (int i = 0; i < fillers; i++)
+        delta(c, chain_page[c][2 + i], 1);
+      delta(c, page, 1);
+      delta(c, chain_page[c][1], 1);
+      if (gap)
+        delta(c, chain_page[c][13], 1);
+      delta(c, page, 1);
+      delta(c, page, 127);
+      delta(c, page, 127);
+    end
+    if (stalled) begin
+      settle_stall(100);
+      for (int c = 0; c < CORES; c++)
+        rsp_mode[c] = READY_ON;
+    end
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      for (int i = 0; i < fillers; i++)
+        delta(c, chain_page[c][2 + i], -1);
+      delta(c, chain_page[c][1], -1);
+      if (gap)
+        delta(c, chain_page[c][13], -1);
+      delta(c, chain_page[c][0], -128);
+      delta(c, chain_page[c][0], -1);
+    end
+    wait_all();
+    hit(name, CORES);
+  endtask
+
+  function automatic bit pair_cut(int c);
+    return cut($sformatf("same_page_core%0d_plus_then_minus", c)) || cut($sformatf("same_page_core%0d_minus_then_plus", c));
+  endfunction
+
+  // Deltas to P alternate or repeat deep in a stalled buffer while two responses leave, and a
+  // late delta to P follows. Every request must still be answered.
+  task automatic deep_chain(input int form);
+    int page;
+    for (int c = 0; c < CORES; c++) begin
+      rsp_mode[c] = READY_OFF;
+      for (int i = 0; i < 8 - form; i++)
+        delta(c, chain_page[c][1 + i], 1);
+    end
+    tick(60);
+    for (int c = 0; c < CORES; c++) begin
+      page = chain_page[c][0];
+      for (int i = 0; i < 6; i++)
+        delta(c, chain_page[c][9 - form + i], 1);
+      if (form == 0)
+        for (int i = 0; i < 8; i++)
+          delta(c, page, pair_cut(c) ? 0 : (i % 2 == 0 ? 1 : -1));
+      else begin
+        for (int i = 0; i < 5; i++)
+          delta(c, page, 1);
+        for (int i = 0; i < 3; i++)
+          delta(c, chain_page[c][14 + i], 1);
+        delta(c, page, 1);
+      end
+    end
+    if (form == 0) begin
+      settle_stall(200);
+      for (int c = 0; c < CORES; c++)
+        rsp_script[c] = '{1, 0, 1};
+      tick(4);
+      for (int c = 0; c < CORES; c++) begin
+        delta(c, chain_page[c][15], 1);
+        delta(c, chain_page[c][0], 1);
+      end
+    end
+    tick(80);
+    for (int c = 0; c < CORES; c++)
+      rsp_mode[c] = READY_ON;
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < 17; k++)
+        if (model.count[chain_page[c][k]] > 1)
+          delta(c, chain_page[c][k], 1 - model.count[chain_page[c][k]]);
+    wait_all();
+    hit("deep_chain_late_delta", CORES);
+  endtask
+
+  // Every core acknowledges at once, and k cycles later core c sends D1, D2, D3, P, P, P +127 (B),
+  // X, P +127 (M), all +1 but B and M, with D1 to D3 in the bank of P and X in another. The close
+  // of the round falls inside the chain. B must be applied and M refused.
+  task automatic chain_across_close(input int c, input int k);
+    int page;
+    page = chain_page[c][0];
+    configure(REG_THRESHOLD, 0, 16383);
+    wait_round(1, 40);
+    ack_all();
+    tick(k);
+    for (int i = 1; i < 4; i++)
+      delta(c, chain_page[c][i], 1);
+    delta(c, page, 1);
+    delta(c, page, 1);
+    delta(c, page, 127);
+    delta(c, chain_page[c][4], 1);
+    delta(c, page, 127);
+    configure(REG_THRESHOLD, 0, 0);
+    close_rounds();
+    wait_core(c);
+    wait_events();
+    for (int i = 1; i < 5; i++)
+      delta(c, chain_page[c][i], -1);
+    delta(c, page, -128);
+    delta(c, page, -1);
+    wait_core(c);
+    hit("chain_across_round_close");
   endtask
 
   // A quota packet accepted in cycle written takes effect for requests accepted from written + 1 to
@@ -2187,8 +3439,36 @@ module pba_tb;
     longint due;
     longint previous;
     response_t response;
+    aim("quota_window_either");
+    aim("quota_new_value_t4");
+    aim("words_behind_stalled_output");
+    aim("words_through_pulsed_output");
+    aim("new_home_after_empty");
     start_run();
     tick(40);
+
+    // words wait behind a stalled cmd_out, then leave in order
+    if (!cut("words_behind_stalled_output")) begin
+      cmd_mode = READY_OFF;
+      first = cmd_forwarded;
+      for (int k = 0; k < 8; k++)
+        command(command_word());
+      tick(30);
+      cmd_mode = READY_ON;
+      wait_commands();
+      if (cmd_forwarded - first != 8)
+        fail($sformatf("%0d of 8 words forwarded after cmd_out_ready rose", cmd_forwarded - first));
+      hit("words_behind_stalled_output", cmd_forwarded - first);
+    end
+    if (!cut("words_through_pulsed_output")) begin
+      cmd_mode = READY_PULSE;
+      first = cmd_forwarded;
+      for (int k = 0; k < 8; k++)
+        command(command_word());
+      wait_commands();
+      cmd_mode = READY_ON;
+      hit("words_through_pulsed_output", cmd_forwarded - first);
+    end
 
     // one word a cycle with cmd_out_ready high
     first_edge = -1;
@@ -2255,7 +3535,8 @@ module pba_tb;
     wait_commands();
     raised = config_edge;
     tick(12);
-    command(config_word(REG_QUOTA, 5, 0));
+    if (!cut("quota_window_either") && !cut("quota_new_value_t4"))
+      command(config_word(REG_QUOTA, 5, 0));
     wait_commands();
     written = config_edge;
     tick(16);
@@ -2293,7 +3574,7 @@ module pba_tb;
         else
           quota_refused++;
       end
-    if (quota_ok > 0 || quota_refused < 8)
+    if ((quota_ok > 0 || quota_refused < 8) && !cut("quota_window_either") && !cut("quota_new_value_t4"))
       fail($sformatf("quota 0 for core 5: %0d granted and %0d refused from four cycles on", quota_ok, quota_refused));
     for (int k = 0; k < responses[4].size(); k++)
       if (responses[4][k].status != ST_OK)
@@ -2363,12 +3644,92 @@ module pba_tb;
     configure(REG_THRESHOLD, 0, 512);
     ack_all();
     wait_round(0, 40);
+
+    // a core whose home bank ran dry gets a home bank with pages
+    if (!cut("new_home_after_empty")) begin
+      pulse_greset();
+      new_home_after_empty();
+    end
+  endtask
+
+  // Cores 3 and 4 take pages until their home banks are empty and they steal, then their home
+  // banks move to 2 and 5. Once the pages cached or in flight from the steal bank are granted
+  // (16 and two refills of four), every page comes from the new home bank.
+  task automatic new_home_after_empty();
+    int core [2];
+    int home [2];
+    int first [2];
+    int stolen;
+    int page;
+    int pages;
+    int late;
+    core = '{3, 4};
+    home = '{2, 5};
+    for (int k = 0; k < 2; k++) begin
+      first[k] = responses[core[k]].size();
+      alloc_size[core[k]] = 4;
+      token_rate[core[k]] = 4.0;
+      gen_mode[core[k]] = GEN_ALLOC;
+    end
+    stolen = 0;
+    for (int i = 0; i < 1500 && stolen < 2; i++) begin
+      tick();
+      stolen = 0;
+      for (int k = 0; k < 2; k++) begin
+        for (int r = first[k]; r < responses[core[k]].size(); r++)
+          for (int j = 0; j < responses[core[k]][r].pages; j++)
+            if (responses[core[k]][r].page[j] / BANK_PAGES != core[k])
+              gen_mode[core[k]] = GEN_OFF;
+        first[k] = responses[core[k]].size();
+        if (gen_mode[core[k]] == GEN_OFF)
+          stolen++;
+      end
+    end
+    stop_generators();
+    wait_all();
+    if (stolen < 2)
+      fail("cores 3 and 4 did not empty their home banks within 1500 cycles");
+    for (int k = 0; k < 2; k++)
+      configure(REG_HOME, core[k], home[k]);
+    for (int k = 0; k < 2; k++) begin
+      first[k] = responses[core[k]].size();
+      for (int r = 0; r < 12; r++)
+        alloc(core[k], 4);
+    end
+    wait_all();
+    for (int k = 0; k < 2; k++) begin
+      pages = 0;
+      late = 0;
+      for (int r = first[k]; r < responses[core[k]].size(); r++) begin
+        if (responses[core[k]][r].status != ST_OK)
+          fail($sformatf("core %0d: ALLOC after its home bank moved to %0d answered status %0d", core[k], home[k], responses[core[k]][r].status));
+        for (int j = 0; j < responses[core[k]][r].pages; j++) begin
+          page = responses[core[k]][r].page[j];
+          if (pages >= DEPTH + 8 && page / BANK_PAGES != home[k])
+            late++;
+          pages++;
+        end
+      end
+      if (late > 0 || pages < 4 * 12)
+        fail($sformatf("core %0d: %0d of %0d pages after the first %0d came from outside its new home bank %0d", core[k], late, pages, DEPTH + 8, home[k]));
+      else
+        hit("new_home_after_empty");
+    end
   endtask
 
   // RUN: GCLK RESET ALONE
   task automatic test_greset();
     int quota_first;
-    evt_mode = READY_OFF;
+    bit offered;
+    bit first_cycle;
+    aim("reset_mid_traffic");
+    aim("gclk_reset_with_event_offered");
+    aim("first_cycle_accepts");
+    aim("reset_in_round");
+    aim("second_ack");
+    offered = !cut("gclk_reset_with_event_offered");
+    first_cycle = !cut("first_cycle_accepts");
+    evt_mode = offered ? READY_OFF : READY_ON;
     start_run();
     tick(40);
     for (int c = 0; c < CORES; c++) begin
@@ -2380,28 +3741,41 @@ module pba_tb;
     for (int k = 0; k < 40; k++)
       command(command_word());
     tick(60);
-    if (!evt_seen_valid)
+    if (!evt_seen_valid && offered)
       fail("no event on offer before the gclk reset");
+    if (cut("reset_mid_traffic")) begin
+      stop_generators();
+      wait_all();
+      wait_commands();
+    end
 
     set_greset(0);
     tick(8);
-    for (int c = 0; c < CORES; c++)
-      alloc(c, c == 3 ? 1 : 2);
-    command(config_word(REG_QUOTA, 3, 1));
-    command(command_word());
+    if (first_cycle) begin
+      for (int c = 0; c < CORES; c++)
+        alloc(c, c == 3 ? 1 : 2);
+      command(config_word(REG_QUOTA, 3, 1));
+      command(command_word());
+    end
     set_greset(1);
     tick(100);
     ack_all();
     wait_init();
     wait_all();
-    for (int c = 0; c < CORES; c++)
-      if (first_accept[c] != ready_edge[c])
-        fail($sformatf("core %0d: first request accepted in cycle %0d, its port became ready in cycle %0d", c, first_accept[c], ready_edge[c]));
-    if (config_edge != ready_edge[CORES])
-      fail($sformatf("configuration packet accepted in cycle %0d, cmd_in became ready in cycle %0d", config_edge, ready_edge[CORES]));
-    for (int c = 0; c < CORES; c++)
-      expect_status(c, ST_OK, "ALLOC in the first cycle after init");
-    call(3, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC after quota 1 from the first cycle");
+    if (first_cycle) begin
+      for (int c = 0; c < CORES; c++)
+        if (first_accept[c] != ready_edge[c])
+          fail($sformatf("core %0d: first request accepted in cycle %0d, its port became ready in cycle %0d", c, first_accept[c], ready_edge[c]));
+        else
+          hit("first_cycle_accepts");
+      if (config_edge != ready_edge[CORES])
+        fail($sformatf("configuration packet accepted in cycle %0d, cmd_in became ready in cycle %0d", config_edge, ready_edge[CORES]));
+      else
+        hit("first_cycle_accepts");
+      for (int c = 0; c < CORES; c++)
+        expect_status(c, ST_OK, "ALLOC in the first cycle after init");
+      call(3, request_word(0, OP_ALLOC, 1, 0, 0), ST_QUOTA, "ALLOC after quota 1 from the first cycle");
+    end
     wait_commands();
 
     // the old event still on offer comes first, then the PR_DONE of this init
@@ -2410,20 +3784,22 @@ module pba_tb;
     evt_mode = READY_ON;
     wait_events();
     tick(20);
-    if (events_taken - quota_first != 2)
+    if (events_taken - quota_first != 2 && offered)
       fail($sformatf("%0d events delivered after the gclk reset, expected 2", events_taken - quota_first));
 
     // a reset inside an open round
-    configure(REG_THRESHOLD, 0, 16'hFFFF);
-    wait_round(1, 20);
-    wait_events();
-    set_greset(0);
-    tick(8);
-    set_greset(1);
-    wait_init();
-    wait_events();
-    if (round_open)
-      fail("round still open after the gclk reset");
+    if (!cut("reset_in_round")) begin
+      configure(REG_THRESHOLD, 0, 16'hFFFF);
+      wait_round(1, 20);
+      wait_events();
+      set_greset(0);
+      tick(8);
+      set_greset(1);
+      wait_init();
+      wait_events();
+      if (round_open)
+        fail("round still open after the gclk reset");
+    end
 
     // a second acknowledgement from one core does not close the round
     configure(REG_THRESHOLD, 0, 16'hFFFF);
@@ -2431,7 +3807,8 @@ module pba_tb;
     configure(REG_THRESHOLD, 0, 512);
     for (int c = 0; c < CORES - 1; c++)
       ack(c);
-    ack(0);
+    if (!cut("second_ack"))
+      ack(0);
     tick(20);
     if (!round_open)
       fail("round closed without the acknowledgement of core 7");
@@ -2445,50 +3822,72 @@ module pba_tb;
     int count;
     int plain;
     delivery_t item;
+    aim("eclk_reset_right_after_take");
+    aim("eclk_reset_with_event_offered");
+    aim("eclk_reset_mid_traffic");
+    aim("overflow_delivered");
     start_run();
     tick(40);
 
+    // the cores keep working through both eclk resets
+    if (!cut("eclk_reset_mid_traffic"))
+      for (int c = 0; c < CORES; c++) begin
+        alloc_size[c] = 2;
+        token_rate[c] = 0.25;
+        delta_credit[c] = 2;
+        gen_mode[c] = GEN_MIXED;
+      end
+
     // reset right behind a delivery, across a whole round
-    configure(REG_THRESHOLD, 0, 16'hFFFF);
-    wait_round(1, 20);
-    earlier = events_taken;
-    for (int i = 0; i < 200 && events_taken == earlier; i++)
-      tick();
-    #0.3;
-    erst_n = 1'b0;
-    tick(4);
-    ack_all();
-    wait_round(0, 40);
-    wait_round(1, 20);
-    configure(REG_THRESHOLD, 0, 512);
-    ack_all();
-    wait_round(0, 40);
-    tick(200);
-    set_ereset(1);
-    wait_events();
+    if (!cut("eclk_reset_right_after_take")) begin
+      configure(REG_THRESHOLD, 0, 16'hFFFF);
+      wait_round(1, 20);
+      earlier = events_taken;
+      for (int i = 0; i < 200 && events_taken == earlier; i++)
+        tick();
+      #0.3;
+      erst_n = 1'b0;
+      tick(4);
+      ack_all();
+      wait_round(0, 40);
+      wait_round(1, 20);
+      configure(REG_THRESHOLD, 0, 512);
+      ack_all();
+      wait_round(0, 40);
+      tick(200);
+      set_ereset(1);
+      wait_events();
+    end
 
     // reset while an event is on offer
-    evt_mode = READY_OFF;
-    configure(REG_THRESHOLD, 0, 16'hFFFF);
-    wait_round(1, 20);
-    tick(30);
-    if (!evt_seen_valid)
-      fail("no event on offer before the eclk reset");
-    set_ereset(0);
-    tick(20);
-    set_ereset(1);
-    tick(20);
-    earlier = events_taken;
-    evt_mode = READY_ON;
-    wait_events();
-    tick(20);
-    if (events_taken - earlier != 1)
-      fail($sformatf("event on offer at the eclk reset delivered %0d times", events_taken - earlier));
+    if (!cut("eclk_reset_with_event_offered")) begin
+      evt_mode = READY_OFF;
+      configure(REG_THRESHOLD, 0, 16'hFFFF);
+      wait_round(1, 20);
+      tick(30);
+      if (!evt_seen_valid)
+        fail("no event on offer before the eclk reset");
+      set_ereset(0);
+      tick(20);
+      set_ereset(1);
+      tick(20);
+      earlier = events_taken;
+      evt_mode = READY_ON;
+      wait_events();
+      tick(20);
+      if (events_taken - earlier != 1)
+        fail($sformatf("event on offer at the eclk reset delivered %0d times", events_taken - earlier));
+    end else begin
+      configure(REG_THRESHOLD, 0, 16'hFFFF);
+      wait_round(1, 20);
+    end
+    stop_generators();
+    wait_all();
 
     // eleven events against the one on offer and four waiting
     evt_mode = READY_OFF;
     earlier = model.delivered.size();
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 5 && !cut("overflow_delivered"); k++) begin
       tick(30);
       ack_all();
       wait_round(0, 40);
@@ -2508,10 +3907,10 @@ module pba_tb;
     for (int k = earlier; k < model.delivered.size() && !model.delivered[k].data[14]; k++)
       plain++;
     figure_count("overflow_events_delivered", count);
-    if (plain != 4 || count != 5)
+    if ((plain != 4 || count != 5) && !cut("overflow_delivered"))
       fail($sformatf("overflow delivered %0d events, %0d before the overflow flag, expected the one on offer, three more and the overflow", count, plain));
     item = model.delivered[model.delivered.size() - 1];
-    if (!item.data[15] || !item.data[14])
+    if ((!item.data[15] || !item.data[14]) && !cut("overflow_delivered"))
       fail($sformatf("last event after overflow is %s", event_name(item.data)));
   endtask
 
@@ -2525,9 +3924,21 @@ module pba_tb;
     longint resumed;
     real others;
     int first_response [CORES];
+    for (int c = 0; c < CORES; c++)
+      aim($sformatf("delta_buffer_full_core%0d", c));
+    aim("most_deltas");
+    aim("most_allocs");
+    aim("most_allocs_behind_deltas");
+    aim("most_deltas_behind_allocs");
+    aim("grant_before_free_answered");
+    aim("same_limit_every_core");
+    aim("one_out_one_in_releases");
+    aim("one_out_one_in_allocs");
+    aim("alloc_one_behind_stalled_allocs");
     start_run();
     tick(40);
-    configure(REG_HOME, 1, 0);
+    if (!cut("grant_before_free_answered"))
+      configure(REG_HOME, 1, 0);
     for (int k = 0; k < 12; k++)
       alloc(0, 4);
     wait_core(0);
@@ -2608,6 +4019,214 @@ module pba_tb;
         if (responses[c][k].accepted < responses[c][k - 1].accepted)
           fail($sformatf("core %0d: RELEASE of page %0d accepted in cycle %0d answered after RELEASE of page %0d accepted in cycle %0d, both finished during a stall",
                          c, responses[c][k].target, responses[c][k].accepted, responses[c][k - 1].target, responses[c][k - 1].accepted));
+
+    // every delta buffer full, one core at a time, each taking the same number of DELTAs
+    hold_pages(8);
+    for (int c = 0; c < CORES; c++) begin
+      stall_limit[c] = -1;
+      if (!cut($sformatf("delta_buffer_full_core%0d", c)) && !(cut("same_limit_every_core") && c > 0))
+        fill_delta_buffer(c);
+    end
+    compare_stall_limits();
+
+    // one response out lets one more request in
+    for (int form = 0; form < 2; form++)
+      if (!cut(form == 0 ? "one_out_one_in_releases" : "one_out_one_in_allocs"))
+        one_out_one_in(form);
+
+    // an ALLOC of one page behind stalled ALLOCs of four, with malformed requests behind it
+    for (int form = 0; form < 2 && !cut("alloc_one_behind_stalled_allocs"); form++)
+      alloc_one_behind(form);
+
+    // stalled cores under every mix of requests
+    for (int mix = 0; mix < 4; mix++)
+      stall_mix_run(mix);
+  endtask
+
+  function automatic void own_pages(int c, output int list [$]);
+    list = {};
+    for (int b = 0; b < REF_BANKS; b++)
+      for (int i = 0; i < idle_pages[c][b].size(); i++)
+        list.push_back(idle_pages[c][b][i]);
+  endfunction
+
+  // Returns once no core has had a request accepted for 20 cycles.
+  task automatic settle_stall(input int limit);
+    int total;
+    int last;
+    int quiet;
+    last = -1;
+    quiet = 0;
+    for (int i = 0; i < limit && quiet < 20; i++) begin
+      tick();
+      total = 0;
+      for (int c = 0; c < CORES; c++)
+        total += accepted[c];
+      if (total == last)
+        quiet++;
+      else
+        quiet = 0;
+      last = total;
+    end
+  endtask
+
+  // DELTA 0 leaves every count as it is, so the same few pages serve every entry.
+  task automatic fill_delta_buffer(input int c);
+    int list [$];
+    int first;
+    int taken;
+    bit full;
+    own_pages(c, list);
+    rsp_mode[c] = READY_OFF;
+    first = accepted[c];
+    for (int k = 0; k < 30; k++)
+      delta(c, list[k % list.size()], 0);
+    stall_mix = "one_core";
+    settle_stall(300);
+    stall_mix = "";
+    taken = accepted[c] - first;
+    stall_limit[c] = taken;
+    if (req_ready[c] !== 1'b0 || taken < STALL_LEAST)
+      fail($sformatf("core %0d: req_ready %b with %0d DELTAs accepted since its response channel stalled", c, req_ready[c], taken));
+    full = delta_out[c] >= STALL_LEAST;
+    rsp_mode[c] = READY_ON;
+    wait_core(c);
+    if (full && answered[c] == accepted[c])
+      hit($sformatf("delta_buffer_full_core%0d", c));
+  endtask
+
+  // The stall limit follows from the same buffers in every core.
+  task automatic compare_stall_limits();
+    int measured;
+    string limits;
+    measured = 0;
+    limits = "";
+    for (int c = 0; c < CORES; c++) begin
+      limits = {limits, $sformatf(" %0d", stall_limit[c])};
+      if (stall_limit[c] >= 0)
+        measured++;
+    end
+    $display("stall limits, cores 0 to 7:%s", limits);
+    for (int c = 1; c < CORES; c++)
+      if (stall_limit[c] >= 0 && stall_limit[0] >= 0 && stall_limit[c] != stall_limit[0])
+        defer("same_limit", $sformatf("stalled cores took different numbers of DELTAs before req_ready fell (cores 0 to 7):%s", limits));
+    if (measured == CORES)
+      hit("same_limit_every_core", CORES);
+  endtask
+
+  // Every core stalls at its limit with RELEASEs (form 0) or ALLOCs of one page (form 1), then
+  // lets exactly one response out. Its req_ready must rise again for one more request.
+  task automatic one_out_one_in(input int form);
+    int before_accepted [CORES];
+    int before_answered [CORES];
+    int page;
+    hold_pages(40);
+    for (int c = 0; c < CORES; c++) begin
+      rsp_mode[c] = READY_OFF;
+      for (int k = 0; k < 30; k++)
+        if (form == 0) begin
+          page = take_page(c, -1);
+          release_page(c, page);
+        end else
+          alloc(c, 1);
+    end
+    settle_stall(300);
+    for (int c = 0; c < CORES; c++) begin
+      before_accepted[c] = accepted[c];
+      before_answered[c] = answered[c];
+      rsp_script[c] = '{1};
+    end
+    tick(20);
+    for (int c = 0; c < CORES; c++) begin
+      if (answered[c] - before_answered[c] != 1)
+        fail($sformatf("core %0d: %0d responses left in one cycle of rsp_ready", c, answered[c] - before_answered[c]));
+      if (accepted[c] == before_accepted[c])
+        defer($sformatf("one_in_%0d_%0d", form, c),
+              $sformatf("core %0d: stalled with %0d %s open, one response left in cycle %0d and no request was accepted in the 20 cycles after",
+                        c, model.outstanding[c].size(), form == 0 ? "RELEASEs" : "ALLOCs", cycle - 20));
+      else
+        hit(form == 0 ? "one_out_one_in_releases" : "one_out_one_in_allocs");
+      rsp_mode[c] = READY_ON;
+    end
+    wait_all(2000);
+  endtask
+
+  // ALLOC 4, 4, 1, 4 from a cache that holds pages, with the response channel stalled for 30
+  // cycles. In form 1 a reserved opcode and an ALLOC of 0 follow the ALLOC of one page.
+  task automatic alloc_one_behind(input int form);
+    int first [CORES];
+    int one [CORES];
+    for (int c = 0; c < CORES; c++) begin
+      first[c] = responses[c].size();
+      rsp_mode[c] = READY_OFF;
+      alloc(c, 4);
+      alloc(c, 4);
+      alloc(c, 1);
+      if (form == 1) begin
+        send(c, request_word(0, OP_RESERVED, 1, 0, 0));
+        alloc(c, 0);
+      end
+      alloc(c, 4);
+    end
+    tick(30);
+    for (int c = 0; c < CORES; c++)
+      rsp_mode[c] = READY_ON;
+    wait_all();
+    for (int c = 0; c < CORES; c++) begin
+      one[c] = -1;
+      for (int k = first[c]; k < responses[c].size(); k++)
+        if (responses[c][k].opcode == OP_ALLOC && responses[c][k].count == 1 && !responses[c][k].bad)
+          one[c] = k;
+      if (one[c] < 0 || responses[c][one[c]].status != ST_OK || responses[c][one[c]].pages != 1)
+        fail($sformatf("core %0d: ALLOC of one page behind stalled ALLOCs of four answered %s", c,
+                       one[c] < 0 ? "never" : $sformatf("status %0d with %0d pages", responses[c][one[c]].status, responses[c][one[c]].pages)));
+      else
+        hit("alloc_one_behind_stalled_allocs");
+    end
+  endtask
+
+  // Every core stalls at once and sends 30 requests of one mix. Where a mix has ALLOCs and deltas,
+  // each core splits them at its own point, so one pass covers eight splits. The largest number
+  // accepted and not answered is counted for the mix while the channels are stalled.
+  task automatic stall_mix_run(input int mix);
+    string names [4];
+    int list [$];
+    int page;
+    int kept [CORES];
+    names = '{"deltas", "allocs", "allocs_behind_deltas", "deltas_behind_allocs"};
+    if (cut({"most_", names[mix]}))
+      return;
+    for (int c = 0; c < CORES; c++) begin
+      own_pages(c, list);
+      kept[c] = list.size();
+      rsp_mode[c] = READY_OFF;
+      for (int k = 0; k < 30; k++) begin
+        case (mix)
+          0: delta(c, list[k % list.size()], 0);
+          1: alloc(c, 1);
+          2: if (k < 12 + 2 * c)
+               delta(c, list[k % list.size()], 0);
+             else
+               alloc(c, 1);
+          default: if (k < 1 + c)
+                     alloc(c, 1);
+                   else
+                     delta(c, list[k % list.size()], 0);
+        endcase
+      end
+    end
+    stall_mix = names[mix];
+    settle_stall(400);
+    stall_mix = "";
+    for (int c = 0; c < CORES; c++)
+      rsp_mode[c] = READY_ON;
+    wait_all(2000);
+    for (int c = 0; c < CORES; c++) begin
+      own_pages(c, list);
+      for (int k = list.size(); k > kept[c]; k--)
+        release_page(c, take_page(c, -1));
+    end
+    wait_all();
   endtask
 
   // RUN SELECTION
@@ -2615,10 +4234,14 @@ module pba_tb;
     string test;
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("trace_core=%d", trace_core));
+    sweep_trace = $test$plusargs("sweep_trace");
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     run_name = test;
     $display("run %s", test);
+    if ($value$plusargs("cut=%s", cut_case) && cut_case.len() > test.len() + 1
+        && cut_case.substr(0, test.len()) == {test, "."})
+      cut_case = cut_case.substr(test.len() + 1, cut_case.len() - 1);
     case (test)
       "workload": test_workload();
       "latency": test_latency();
