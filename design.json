@@ -68,7 +68,7 @@
       "+test=exhaust",
       "+test=hotpage",
       "+test=config",
-      "+test=greset",
+      "+test=greset +verilator+rand+reset+2 +verilator+seed+3",
       "+test=ereset",
       "+test=stall"
     ]

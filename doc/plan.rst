@@ -576,7 +576,7 @@ and both unanswered, a page granted while the RELEASE that freed it is
 unanswered, and so on. At the end of a run every count that the run aims at is
 printed as a ``CASE`` line, and a count still at zero fails the run, so a later
 change to a run cannot leave a case unchecked. The plusarg ``+cut=NAME`` drops
-the stimulus of one case. It is never in the run list, and each of the 84
+the stimulus of one case. It is never in the run list, and each of the 91
 counts was seen to fail its run once when cut.
 
 We changed the model in three places to follow the note. A delta that finds
@@ -655,14 +655,32 @@ deep chain, late delta       Order and timing   hotpage   ``deep_chain_late_delt
 chain across a round close   Low water and      hotpage   ``chain_across_round_close``         sent 1 to 6 cycles after all eight
                              partial render                                                    acknowledgements: the first +127 applied,
                                                                                                the second refused
+chain behind a backlog       Order and timing   hotpage   ``chain_behind_stalled_backlog``     seven deltas on a stalled channel, then 8,
+                                                          (32)                                 9, 10 or c more and the chain, one a cycle:
+                                                                                               the first +127 applied, the second refused
+other bank before the +127s  Order and timing   hotpage   ``chain_open_other_bank`` (104)      open channel, 0 to 12 deltas, then P +1,
+                                                                                               D +1, P +1, X +1, P +127, P +127: the first
+                                                                                               +127 applied, the second refused
+chain with two responses out Order and timing   hotpage   ``chain_sixteenth_two_out`` (64)     the first +127 held sixteenth, Q +1 before
+                                                                                               the second, rsp_ready high for two cycles 8
+                                                                                               to 18 cycles after the first of the later
+                                                                                               deltas: the first applied, the second
+                                                                                               refused
 refused, then applied        RELEASE and DELTA  errors    ``refused_then_accepted``            DELTA -2 at one on bank 1, then DELTA +1 on
                                                                                                bank 3, each behind 16 stalled deltas:
                                                                                                ERROR, then OK
 PR_DONE behind a free        Low water and      lowwater  ``freeing_chain_sum``,               PR_DONE carries the LOW_WATER sum plus the
                              partial render,              ``freeing_chain_sum_behind_others``  freed page, exactly
                              Events
+RELEASE behind later deltas  Low water and      lowwater  ``release_behind_later_deltas`` (56) a freeing RELEASE acknowledged at once, 12
+                             partial render,                                                   DELTA 0 from every other core 8 to 14
+                             Events                                                            cycles later: PR_DONE carries the freed
+                                                                                               page, exactly
 round close, stalled core    Low water and      lowwater  ``close_with_stalled_response``      every request answered once
                              partial render
+round close, stalled backlog Low water and      lowwater  ``close_with_stalled_backlog`` (16)  3 or c mod 6 deltas, P +1 three times and
+                             partial render                                                    one more delta held: every request
+                                                                                               answered once
 exact LOW_WATER sums         Low water and      lowwater  ``exact_low_water_sum``,             sums that are no multiple of four, exactly;
                              partial render               ``no_round_at_threshold_edge``       no round with the threshold at the sum or
                                                                                                below
@@ -681,8 +699,25 @@ edge of the near-bank window Refills and steals steal     ``near_bank_window_edg
 pages on an empty pool       Refills and steals exhaust   ``pages_of_low_banks_found``,        a page of bank 0 and one of bank 1, then 16
                                                           ``refill_after_hold_on_empty_pool``  of bank 7 freed under a refill hold: all
                                                                                                granted again, none twice
+one core on a drained pool   Refills and steals exhaust   ``refill_from_banks_below_four``     core 4 alone drains a fresh pool, then
+                                                          (5)                                  gives back a page of each of banks 0 and 1,
+                                                                                               2, 3, 1 to 3 and 0 in turn: each ALLOC of
+                                                                                               the set's size OK with all its pages
+partial refill, then full    Refills and steals exhaust   ``partial_then_full_refills`` (4)    core 7 alone drains a fresh pool, takes
+                                                                                               back 1, 2, 3 and 2 pages of bank 7, each
+                                                                                               time followed by 16 freed under a refill
+                                                                                               hold: four ALLOCs of 4, each OK with 4
 cache reads that wrap        ALLOC              latency   ``cache_reads_that_wrap``            distinct pages, none granted twice
 ============================ ================== ========= ==================================== ============================================
+
+The case of a freeing RELEASE behind later deltas first also held every
+response owed to the round to CLOSE_LAG, and failed. The RELEASE's response
+left one cycle before the bench saw pr_req low, not three (core 0, RELEASE of
+page 972 accepted in cycle 12,212, answered in cycle 12,274, pr_req low in
+cycle 12,275). CLOSE_LAG was measured on chains of DELTA 0, a freeing delta
+reaches its port later, and the note bounds no response against the fall of
+pr_req. That case therefore judges the PR_DONE sum alone, which the note
+does fix.
 
 The round close is checked in one round for every core c and every n from 1
 to 16. Every core but c acknowledges with nothing open, then c sends n DELTAs
@@ -704,8 +739,11 @@ On an empty pool every cache refills from any bank that holds a page, and an
 ALLOC is answered with the pages that its cache holds. A page given back there
 can therefore reach any core, and an ALLOC of two may be answered with one
 page. The checks on the empty pool are that every page given back is granted
-again and none twice. The near-bank window of the steal rule counts a bank
-exactly 64 below the fullest as near, and the steal run finds it so.
+again and none twice. When one core has drained a fresh pool alone, its cache
+is the only one with room, so every page given back must reach that core, and
+there the ALLOC must be answered with all of them. The near-bank window of the
+steal rule counts a bank exactly 64 below the fullest as near, and the steal
+run finds it so.
 
 With its response channel stalled, a core must never have more than 26
 requests accepted and not answered. DELTAs alone reach 25 on every core, and

@@ -46,6 +46,34 @@ bench: $(BENCH_VERILATOR)/pba_tb
 	echo "all runs $$(echo "$$(date +%s.%N) - $$total_start" | bc | xargs printf '%.1f') s, $$failed failed"; \
 	[ $$failed = 0 ]
 
+# CUT CASES
+# Each run prints one CASE line for every case it aims at. The target runs every run again once
+# for each of its cases with +cut=NAME, which drops that case's stimulus, and passes only when
+# every such run fails on that case.
+BENCH_CUTS = $(BENCH_DIR)/cuts
+
+.PHONY: bench-cuts
+
+bench-cuts: $(BENCH_VERILATOR)/pba_tb
+	@mkdir -p $(BENCH_CUTS)
+	@while read -r args; do \
+	  [ -z "$$args" ] && continue; \
+	  name=$$(echo $$args | sed 's/^+//; s/ +/,/g'); \
+	  $(BENCH_VERILATOR)/pba_tb $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_CUTS)/$$name.log 2>&1; \
+	  grep '^CASE ' $(BENCH_CUTS)/$$name.log | awk -v args="$$args" '{print $$2, args}'; \
+	done < $(BENCH_RUNS) > $(BENCH_CUTS)/cases.txt
+	@[ -s $(BENCH_CUTS)/cases.txt ] || { echo "no CASE lines"; exit 1; }
+	@xargs -P 4 -L 1 sh -c '$(BENCH_VERILATOR)/pba_tb "$$@" +cut=$$0 +period_ns=$(BENCH_PERIOD) > $(BENCH_CUTS)/$$0.log 2>&1; true' \
+	  < $(BENCH_CUTS)/cases.txt
+	@failed=0; total=0; \
+	while read -r case args; do \
+	  total=$$((total + 1)); \
+	  if grep -q "case $$case was never reached" $(BENCH_CUTS)/$$case.log && grep -q 'BENCH FAIL' $(BENCH_CUTS)/$$case.log; then :; \
+	  else echo "cut $$case: the run did not fail on it"; failed=$$((failed + 1)); fi; \
+	done < $(BENCH_CUTS)/cases.txt; \
+	echo "$$total cases cut, $$((total - failed)) failed their run as they must"; \
+	[ $$failed = 0 ]
+
 # An including makefile keeps its own default goal.
 .DEFAULT_GOAL := $(BENCH_GOAL)
 

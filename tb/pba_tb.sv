@@ -135,6 +135,7 @@ module pba_tb;
   localparam int CLOSE_LAG = -3;
   localparam int CHAIN_CLOSE_CORES = 8;     // cores that send a chain across a round close
   localparam int FREEING_CHAIN_MOST = 8;    // longest freeing chain ahead of a round close
+  localparam int CHAIN_PAGES = 21;          // P, D, 18 fillers and one page of another bank
   localparam int SHARE_WINDOW = 16;         // cycles within which two grants from one bank count as meeting
   localparam int PROGRESS_LIMIT = 500;
   localparam int EVENT_WAIT_LIMIT = 40;     // eclk cycles between deliveries
@@ -221,7 +222,7 @@ module pba_tb;
   longint stall_over [string][CORES];      // first cycle above the bound, by mix
   longint ack_edge [CORES];
   realtime evt_taken_at = -100.0;
-  int     chain_page [CORES][20];          // pages of the directed chains, each at one reference
+  int     chain_page [CORES][CHAIN_PAGES]; // pages of the directed chains, each at one reference
 
   // MEASUREMENT WINDOW
   bit     window_open = 0;
@@ -253,6 +254,7 @@ module pba_tb;
   longint held_edge = -100;
   longint rise_edge = 0;
   longint fall_edge = 0;
+  longint fall_edges [$];
   int     rounds = 0;
   logic [7:0] acked = '0;
   bit     ack_request [CORES];
@@ -1067,6 +1069,7 @@ module pba_tb;
     end
     if (!high && round_open) begin
       fall_edge = edge_index;
+      fall_edges.push_back(edge_index);
       if (acked != 8'hFF)
         fail($sformatf("round closed with acknowledgements %b", acked));
       low = PAGES - model.in_use - CORES * DEPTH - 4 * model.alloc_pending - 64;
@@ -1998,6 +2001,8 @@ module pba_tb;
     aim("freeing_chain_sum");
     aim("freeing_chain_sum_behind_others");
     aim("close_with_stalled_response");
+    aim("release_behind_later_deltas");
+    aim("close_with_stalled_backlog");
     start_run();
     evt_mode = READY_RANDOM;
     tick(40);
@@ -2121,6 +2126,17 @@ module pba_tb;
     wait_events();
     for (int c = 0; c < CORES && !cut("close_with_stalled_response"); c++)
       close_with_stalled_core(c);
+
+    // a freeing RELEASE held back behind later deltas of the other cores
+    for (int c = 0; c < CORES && !cut("release_behind_later_deltas"); c++)
+      for (int gap = 8; gap <= 14; gap++)
+        release_behind_later(c, gap);
+
+    // a round closes while a stalled backlog holds a response
+    for (int c = 0; c < CORES && !cut("close_with_stalled_backlog"); c++) begin
+      close_with_stalled_backlog(c, 3);
+      close_with_stalled_backlog(c, c % 6);
+    end
   endtask
 
   // EXACT LOW_WATER SUMS
@@ -2244,6 +2260,113 @@ module pba_tb;
     for (int k = 0; k < 5; k++)
       idle_pages[c][page[k] % REF_BANKS].push_back(page[k]);
     hit("close_with_stalled_response");
+  endtask
+
+  // Core c sends three DELTA 0 and then a RELEASE that frees a page, all to reference bank c mod 4,
+  // while every other core sends two DELTA 0 to that bank, and every core acknowledges in the cycle
+  // after the RELEASE. Gap cycles after the acknowledgements the other cores send twelve DELTA 0
+  // each to the same bank, which the round must not wait for. PR_DONE must still count the freed
+  // page.
+  task automatic release_behind_later(input int c, input int gap);
+    int bank;
+    int page;
+    int free;
+    int held;
+    int falls;
+    bank = c % REF_BANKS;
+    if (model.events_waiting() > 2)
+      wait_events();
+    page = take_page(c, bank);
+    for (int o = 0; o < CORES; o++)
+      if (idle_pages[o][bank].size() < 3)
+        fail($sformatf("bench: core %0d holds %0d idle pages of reference bank %0d", o, idle_pages[o][bank].size(), bank));
+    free = PAGES - model.in_use - CORES * DEPTH;
+    low_water_sum = '{free, free};
+    done_sum = '{free + 1, free + 1};
+    configure(REG_THRESHOLD, 0, 16383);
+    wait_round(1, 40);
+
+    for (int o = 0; o < CORES; o++) begin
+      if (o == c)
+        continue;
+      delta(o, idle_pages[o][bank][0], 0);
+      delta(o, idle_pages[o][bank][1], 0);
+    end
+    for (int i = 0; i < 3; i++)
+      delta(c, idle_pages[c][bank][i], 0);
+    release_page(c, page);
+    for (int i = 0; i < 100 && (pending[c].size() > 0 || !req_fire[c]); i++)
+      tick();
+    falls = fall_edges.size();
+    ack_all();
+    tick(gap - 1);
+    for (int o = 0; o < CORES; o++) begin
+      if (o == c)
+        continue;
+      held = idle_pages[o][bank].size();
+      for (int i = 0; i < 12; i++)
+        delta(o, idle_pages[o][bank][(2 + i) % held], 0);
+    end
+    configure(REG_THRESHOLD, 0, 0);
+
+    // The later deltas may be applied first, so the close can take longer than close_rounds allows.
+    tick(8);
+    if (round_open && acked == 8'h00)
+      ack_all();
+    wait_round(0, 400);
+    wait_all();
+
+    // The close sweep's CLOSE_LAG was measured on chains of DELTA 0. A freeing RELEASE reaches its
+    // port later, and the note bounds no response against the fall of pr_req, so this case judges
+    // the PR_DONE sum alone.
+    if (fall_edges.size() <= falls) begin
+      fail("bench: no fall of pr_req seen after the acknowledgements");
+      return;
+    end
+    hit("release_behind_later_deltas");
+  endtask
+
+  // Core c stalls its channel with fillers, three DELTA +1 to P and one more filler, and a round
+  // opens and closes before the channel opens again. Every request is answered once.
+  task automatic close_with_stalled_backlog(input int c, input int fillers);
+    int bank;
+    int page;
+    int side [$];
+    int mark;
+    bank = c % REF_BANKS;
+    page = take_page(c, bank);
+    side = {};
+    for (int i = 0; i <= fillers; i++)
+      side.push_back(take_page(c, (bank + 1 + i % 3) % REF_BANKS));
+    mark = answered[c];
+    rsp_mode[c] = READY_OFF;
+    for (int i = 0; i < fillers; i++)
+      delta(c, side[i], 1);
+    for (int i = 0; i < 3; i++)
+      delta(c, page, 1);
+    delta(c, side[fillers], 1);
+    tick(60);
+    configure(REG_THRESHOLD, 0, 16383);
+    wait_round(1, 40);
+    ack_all();
+    configure(REG_THRESHOLD, 0, 0);
+    close_rounds();
+    wait_events();
+    rsp_mode[c] = READY_ON;
+    wait_core(c);
+    tick(20);
+    if (answered[c] - mark != fillers + 4)
+      fail($sformatf("core %0d: %0d responses to the %0d deltas sent behind a stalled channel", c, answered[c] - mark, fillers + 4));
+
+    // back to one reference
+    foreach (side[i])
+      delta(c, side[i], -1);
+    delta(c, page, -3);
+    wait_core(c);
+    idle_pages[c][bank].push_back(page);
+    foreach (side[i])
+      idle_pages[c][side[i] % REF_BANKS].push_back(side[i]);
+    hit("close_with_stalled_backlog");
   endtask
 
   // ROUND CLOSE BEHIND A LATE DELTA
@@ -2758,6 +2881,8 @@ module pba_tb;
     aim("first_drain_pages");
     aim("pages_of_low_banks_found");
     aim("refill_after_hold_on_empty_pool");
+    aim("refill_from_banks_below_four");
+    aim("partial_then_full_refills");
     start_run();
     tick(40);
     configure(REG_THRESHOLD, 0, 0);
@@ -2888,6 +3013,12 @@ module pba_tb;
       low_banks_on_empty_pool();
     if (!cut("refill_after_hold_on_empty_pool"))
       refill_after_hold();
+
+    // one core drains a fresh pool, then takes back pages of banks below four
+    if (!cut("refill_from_banks_below_four"))
+      refill_from_short_banks();
+    if (!cut("partial_then_full_refills"))
+      partial_then_full_refills();
   endtask
 
   // Returns a page of bank that some core holds, preferring core first, and the core in holder.
@@ -2983,6 +3114,112 @@ module pba_tb;
     hit("refill_after_hold_on_empty_pool");
   endtask
 
+  // From a fresh pool core c alone allocates until it is answered EMPTY. The other caches stay
+  // full, so every bank is then empty and only the cache of c has room.
+  task automatic drain_pool_alone(input int c);
+    bit empty;
+    int first;
+    wait_events();
+    pulse_greset();
+    tick(40);
+    configure(REG_THRESHOLD, 0, 0);
+    empty = 0;
+    for (int batch = 0; batch < 100 && !empty; batch++) begin
+      first = responses[c].size();
+      for (int k = 0; k < 32; k++)
+        alloc(c, 4);
+      wait_core(c, 4000);
+      for (int i = first; i < responses[c].size(); i++)
+        if (responses[c][i].status == ST_EMPTY)
+          empty = 1;
+    end
+    if (!empty)
+      fail($sformatf("bench: core %0d was never answered EMPTY while draining the pool", c));
+  endtask
+
+  // Core c gives back one page of each bank in the list and asks for as many. The pages can only
+  // reach its own cache, so the ALLOC must be answered OK with all of them.
+  task automatic give_back_and_take(input int c, input int banks [$], input string what);
+    int page;
+    int holder;
+    response_t response;
+    foreach (banks[i]) begin
+      page = held_page_of(banks[i], c, holder);
+      if (page < 0 || holder != c)
+        fail($sformatf("bench: core %0d holds no page of bank %0d", c, banks[i]));
+      release_page(c, page);
+    end
+    wait_core(c);
+    tick(40);
+    alloc(c, banks.size());
+    wait_core(c);
+    response = last_response(c);
+    if (response.status != ST_OK || response.pages != banks.size())
+      fail($sformatf("core %0d: ALLOC %0d after giving back %s answered status %0d with %0d pages, expected OK with %0d",
+                     c, banks.size(), what, response.status, response.pages, banks.size()));
+  endtask
+
+  // Core 4 drains the pool, then gives back pages of banks 0 and 1, of 2, of 3, of 1 to 3 and of 0,
+  // each set followed by an ALLOC of its size.
+  task automatic refill_from_short_banks();
+    logic [7:0] sets [5];
+    int banks [$];
+    sets = '{8'b0000_0011, 8'b0000_0100, 8'b0000_1000, 8'b0000_1110, 8'b0000_0001};
+    drain_pool_alone(4);
+    foreach (sets[s]) begin
+      banks = {};
+      for (int b = 0; b < BANKS; b++)
+        if (sets[s][b])
+          banks.push_back(b);
+      give_back_and_take(4, banks, $sformatf("pages of banks %b", sets[s]));
+      hit("refill_from_banks_below_four");
+    end
+  endtask
+
+  // Core 7 drains the pool. For k of 1, 2, 3 and 2 it gives back k pages of bank 7 and takes them,
+  // then gives back 16 more while a round holds the refills, and after the round takes four
+  // ALLOCs of 4.
+  task automatic partial_then_full_refills();
+    int sizes [4];
+    int banks [$];
+    int page;
+    int holder;
+    int first;
+    sizes = '{1, 2, 3, 2};
+    drain_pool_alone(7);
+    foreach (sizes[s]) begin
+      banks = {};
+      repeat (sizes[s])
+        banks.push_back(7);
+      give_back_and_take(7, banks, $sformatf("%0d pages of bank 7", sizes[s]));
+
+      // 16 pages freed under a refill hold
+      configure(REG_THRESHOLD, 0, 16383);
+      wait_round(1, 40);
+      for (int k = 0; k < 16; k++) begin
+        page = held_page_of(7, 7, holder);
+        if (page < 0 || holder != 7)
+          fail("bench: core 7 holds too few pages of bank 7");
+        release_page(7, page);
+      end
+      wait_core(7);
+      configure(REG_THRESHOLD, 0, 0);
+      ack_all();
+      wait_round(0, 200);
+      tick(40);
+
+      first = responses[7].size();
+      for (int k = 0; k < 4; k++)
+        alloc(7, 4);
+      wait_core(7);
+      for (int i = first; i < responses[7].size(); i++)
+        if (responses[7][i].status != ST_OK || responses[7][i].pages != 4)
+          fail($sformatf("core 7: ALLOC 4 after a refill hold answered status %0d with %0d pages, expected OK with 4",
+                         responses[7][i].status, responses[7][i].pages));
+      hit("partial_then_full_refills");
+    end
+  endtask
+
   // RUN: HOT PAGE
   // Two pages in one count word take deltas from four cores, while every core keeps the other
   // three reference banks busy. Each core holds 64 pages, so its rotation over those banks still
@@ -2993,6 +3230,7 @@ module pba_tb;
     int bank;
     int others;
     real other_rate;
+    int own_fillers [CORES];
     for (int c = 0; c < CORES; c++) begin
       aim($sformatf("same_page_core%0d_plus_then_minus", c));
       aim($sformatf("same_page_core%0d_minus_then_plus", c));
@@ -3009,6 +3247,9 @@ module pba_tb;
     aim("chain_other_bank_between");
     aim("deep_chain_late_delta");
     aim("chain_across_round_close");
+    aim("chain_behind_stalled_backlog");
+    aim("chain_open_other_bank");
+    aim("chain_sixteenth_two_out");
     start_run();
     tick(40);
     for (int c = 0; c < CORES; c++)
@@ -3036,6 +3277,19 @@ module pba_tb;
       for (int c = 0; c < CHAIN_CLOSE_CORES; c++)
         chain_across_close(c, k);
     return_chain_pages(5);
+
+    // chains behind a backlog, with another bank inside, and with two responses let out
+    take_chain_pages(CHAIN_PAGES, 2);
+    for (int pass = 0; pass < 4 && !cut("chain_behind_stalled_backlog"); pass++) begin
+      for (int c = 0; c < CORES; c++)
+        own_fillers[c] = pass < 3 ? 8 + pass : c;
+      chain_behind_backlog(own_fillers);
+    end
+    for (int fillers = 0; fillers <= 12 && !cut("chain_open_other_bank"); fillers++)
+      chain_open_other_bank(fillers);
+    for (int opening = 8; opening <= 18 && !cut("chain_sixteenth_two_out"); opening++)
+      chain_two_out(opening);
+    return_chain_pages(CHAIN_PAGES);
 
     hot = -1;
     mate = -1;
@@ -3414,6 +3668,159 @@ module pba_tb;
     delta(c, page, -1);
     wait_core(c);
     hit("chain_across_round_close");
+  endtask
+
+  // Brings every chain page back to one reference.
+  task automatic restore_chain_pages(input int count);
+    int excess;
+    for (int c = 0; c < CORES; c++)
+      for (int k = 0; k < count; k++)
+        for (excess = model.count[chain_page[c][k]] - 1; excess > 0; excess -= 128)
+          delta(c, chain_page[c][k], excess > 128 ? -128 : -excess);
+    wait_all();
+  endtask
+
+  // The two DELTA +127 to P in the core's order: the first applied at 129, the second refused at 257.
+  function automatic bit pair_statuses(int c, int first, string name);
+    response_t list [$];
+    logic [1:0] status;
+    int seen;
+    responses_in_request_order(c, first, list);
+    seen = 0;
+    foreach (list[i])
+      if (list[i].opcode == OP_DELTA && list[i].target == chain_page[c][0] && list[i].delta == 127) begin
+        status = seen == 0 ? ST_OK : ST_ERROR;
+        if (list[i].status != status)
+          fail($sformatf("core %0d, %s: DELTA +127 number %0d to page %0d answered status %0d, expected %0d",
+                         c, name, seen + 1, chain_page[c][0], list[i].status, status));
+        seen++;
+      end
+    if (seen != 2)
+      fail($sformatf("core %0d, %s: %0d responses to DELTA +127 on page %0d, expected 2", c, name, seen, chain_page[c][0]));
+    return seen == 2;
+  endfunction
+
+  // Seven fillers wait on a stalled channel until six responses sit at the port, then fillers
+  // more and P +1, D +1, P +1, P +127 (B), P +127 (C) follow one a cycle. With ten fillers C is
+  // the sixteenth delta in the buffer.
+  task automatic chain_behind_backlog(input int fillers [CORES]);
+    int first [CORES];
+    int page;
+    for (int c = 0; c < CORES; c++) begin
+      first[c] = responses[c].size();
+      rsp_mode[c] = READY_OFF;
+      for (int i = 0; i < 7; i++)
+        delta(c, chain_page[c][2 + i], 1);
+    end
+    tick(60);
+    for (int c = 0; c < CORES; c++) begin
+      page = chain_page[c][0];
+      for (int i = 0; i < fillers[c]; i++)
+        delta(c, chain_page[c][9 + i], 1);
+      delta(c, page, 1);
+      delta(c, chain_page[c][1], 1);
+      delta(c, page, 1);
+      delta(c, page, 127);
+      delta(c, page, 127);
+    end
+    tick(80);
+    for (int c = 0; c < CORES; c++)
+      rsp_mode[c] = READY_ON;
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      if (pair_statuses(c, first[c], "chain behind a stalled backlog"))
+        hit("chain_behind_stalled_backlog");
+    restore_chain_pages(CHAIN_PAGES);
+  endtask
+
+  // On an open channel: fillers, P +1, D +1, P +1, X +1 with X in another reference bank, then
+  // P +127 (B) and P +127 (M), one a cycle.
+  task automatic chain_open_other_bank(input int fillers);
+    int first [CORES];
+    int page;
+    for (int c = 0; c < CORES; c++) begin
+      first[c] = responses[c].size();
+      page = chain_page[c][0];
+      for (int i = 0; i < fillers; i++)
+        delta(c, chain_page[c][2 + i], 1);
+      delta(c, page, 1);
+      delta(c, chain_page[c][1], 1);
+      delta(c, page, 1);
+      delta(c, chain_page[c][CHAIN_PAGES - 1], 1);
+      delta(c, page, 127);
+      delta(c, page, 127);
+    end
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      if (pair_statuses(c, first[c], "chain with another bank before the +127s"))
+        hit("chain_open_other_bank");
+    restore_chain_pages(CHAIN_PAGES);
+  endtask
+
+  // Behind seven stalled fillers, eleven more fillers, P +1, D +1, P +1, P +127 (B), Q +1 and
+  // P +127 (M) go one a cycle, so B is the sixteenth delta held. Opening cycles after the first of
+  // the eleven is accepted, rsp_ready is high for two cycles and low again for 60. Cores 4 to 7
+  // take part only for openings of 11 to 15.
+  task automatic chain_two_out(input int opening);
+    bit active [CORES];
+    bit armed [CORES];
+    bit busy;
+    int first [CORES];
+    int mark [CORES];
+    int page;
+    for (int c = 0; c < CORES; c++) begin
+      active[c] = c < 4 || (opening >= 11 && opening <= 15);
+      armed[c] = !active[c];
+      if (!active[c])
+        continue;
+      first[c] = responses[c].size();
+      rsp_mode[c] = READY_OFF;
+      for (int i = 0; i < 7; i++)
+        delta(c, chain_page[c][2 + i], 1);
+    end
+    tick(60);
+    for (int c = 0; c < CORES; c++)
+      if (active[c]) begin
+        page = chain_page[c][0];
+        mark[c] = accepted[c];
+        for (int i = 0; i < 11; i++)
+          delta(c, chain_page[c][9 + i], 1);
+        delta(c, page, 1);
+        delta(c, chain_page[c][1], 1);
+        delta(c, page, 1);
+        delta(c, page, 127);
+        delta(c, chain_page[c][CHAIN_PAGES - 1], 1);
+        delta(c, page, 127);
+      end
+
+    // open each channel for two cycles
+    // The script starts with the next edge, so the edge of the first acceptance counts as zero.
+    busy = 1;
+    for (int i = 0; i < 200 && busy; i++) begin
+      tick();
+      busy = 0;
+      for (int c = 0; c < CORES; c++) begin
+        if (!armed[c] && accepted[c] > mark[c]) begin
+          rsp_script[c] = {};
+          repeat (opening - 1)
+            rsp_script[c].push_back(1'b0);
+          rsp_script[c].push_back(1'b1);
+          rsp_script[c].push_back(1'b1);
+          armed[c] = 1;
+        end
+        busy = busy || !armed[c] || rsp_script[c].size() > 0;
+      end
+    end
+    if (busy)
+      fail("bench: a chain core did not have its first filler accepted");
+    tick(60);
+    for (int c = 0; c < CORES; c++)
+      rsp_mode[c] = READY_ON;
+    wait_all();
+    for (int c = 0; c < CORES; c++)
+      if (active[c] && pair_statuses(c, first[c], "chain with two responses out"))
+        hit("chain_sixteenth_two_out");
+    restore_chain_pages(CHAIN_PAGES);
   endtask
 
   // A quota packet accepted in cycle written takes effect for requests accepted from written + 1 to
