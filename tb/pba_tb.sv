@@ -3230,7 +3230,6 @@ module pba_tb;
     int bank;
     int others;
     real other_rate;
-    int own_fillers [CORES];
     for (int c = 0; c < CORES; c++) begin
       aim($sformatf("same_page_core%0d_plus_then_minus", c));
       aim($sformatf("same_page_core%0d_minus_then_plus", c));
@@ -3279,16 +3278,20 @@ module pba_tb;
     return_chain_pages(5);
 
     // chains behind a backlog, with another bank inside, and with two responses let out
+    // Each core runs these chains alone while the others stay idle. The two credits a core holds
+    // for a reference bank return in consecutive cycles only when no other core loads that bank,
+    // and the chains depend on those one-cycle gaps.
     take_chain_pages(CHAIN_PAGES, 2);
-    for (int pass = 0; pass < 4 && !cut("chain_behind_stalled_backlog"); pass++) begin
+    for (int pass = 0; pass < 4 && !cut("chain_behind_stalled_backlog"); pass++)
       for (int c = 0; c < CORES; c++)
-        own_fillers[c] = pass < 3 ? 8 + pass : c;
-      chain_behind_backlog(own_fillers);
-    end
+        chain_behind_backlog(c, pass < 3 ? 8 + pass : c);
     for (int fillers = 0; fillers <= 12 && !cut("chain_open_other_bank"); fillers++)
-      chain_open_other_bank(fillers);
+      for (int c = 0; c < CORES; c++)
+        chain_open_other_bank(c, fillers);
     for (int opening = 8; opening <= 18 && !cut("chain_sixteenth_two_out"); opening++)
-      chain_two_out(opening);
+      for (int c = 0; c < CORES; c++)
+        if (c < 4 || (opening >= 11 && opening <= 15))
+          chain_two_out(c, opening);
     return_chain_pages(CHAIN_PAGES);
 
     hot = -1;
@@ -3670,14 +3673,13 @@ module pba_tb;
     hit("chain_across_round_close");
   endtask
 
-  // Brings every chain page back to one reference.
-  task automatic restore_chain_pages(input int count);
+  // Brings the chain pages of core c back to one reference.
+  task automatic restore_chain_pages(input int c);
     int excess;
-    for (int c = 0; c < CORES; c++)
-      for (int k = 0; k < count; k++)
-        for (excess = model.count[chain_page[c][k]] - 1; excess > 0; excess -= 128)
-          delta(c, chain_page[c][k], excess > 128 ? -128 : -excess);
-    wait_all();
+    for (int k = 0; k < CHAIN_PAGES; k++)
+      for (excess = model.count[chain_page[c][k]] - 1; excess > 0; excess -= 128)
+        delta(c, chain_page[c][k], excess > 128 ? -128 : -excess);
+    wait_core(c);
   endtask
 
   // The two DELTA +127 to P in the core's order: the first applied at 129, the second refused at 257.
@@ -3703,124 +3705,97 @@ module pba_tb;
   // Seven fillers wait on a stalled channel until six responses sit at the port, then fillers
   // more and P +1, D +1, P +1, P +127 (B), P +127 (C) follow one a cycle. With ten fillers C is
   // the sixteenth delta in the buffer.
-  task automatic chain_behind_backlog(input int fillers [CORES]);
-    int first [CORES];
+  task automatic chain_behind_backlog(input int c, input int fillers);
+    int first;
     int page;
-    for (int c = 0; c < CORES; c++) begin
-      first[c] = responses[c].size();
-      rsp_mode[c] = READY_OFF;
-      for (int i = 0; i < 7; i++)
-        delta(c, chain_page[c][2 + i], 1);
-    end
+    page = chain_page[c][0];
+    first = responses[c].size();
+    rsp_mode[c] = READY_OFF;
+    for (int i = 0; i < 7; i++)
+      delta(c, chain_page[c][2 + i], 1);
     tick(60);
-    for (int c = 0; c < CORES; c++) begin
-      page = chain_page[c][0];
-      for (int i = 0; i < fillers[c]; i++)
-        delta(c, chain_page[c][9 + i], 1);
-      delta(c, page, 1);
-      delta(c, chain_page[c][1], 1);
-      delta(c, page, 1);
-      delta(c, page, 127);
-      delta(c, page, 127);
-    end
+
+    for (int i = 0; i < fillers; i++)
+      delta(c, chain_page[c][9 + i], 1);
+    delta(c, page, 1);
+    delta(c, chain_page[c][1], 1);
+    delta(c, page, 1);
+    delta(c, page, 127);
+    delta(c, page, 127);
     tick(80);
-    for (int c = 0; c < CORES; c++)
-      rsp_mode[c] = READY_ON;
-    wait_all();
-    for (int c = 0; c < CORES; c++)
-      if (pair_statuses(c, first[c], "chain behind a stalled backlog"))
-        hit("chain_behind_stalled_backlog");
-    restore_chain_pages(CHAIN_PAGES);
+
+    rsp_mode[c] = READY_ON;
+    wait_core(c);
+    if (pair_statuses(c, first, "chain behind a stalled backlog"))
+      hit("chain_behind_stalled_backlog");
+    restore_chain_pages(c);
   endtask
 
   // On an open channel: fillers, P +1, D +1, P +1, X +1 with X in another reference bank, then
   // P +127 (B) and P +127 (M), one a cycle.
-  task automatic chain_open_other_bank(input int fillers);
-    int first [CORES];
+  task automatic chain_open_other_bank(input int c, input int fillers);
+    int first;
     int page;
-    for (int c = 0; c < CORES; c++) begin
-      first[c] = responses[c].size();
-      page = chain_page[c][0];
-      for (int i = 0; i < fillers; i++)
-        delta(c, chain_page[c][2 + i], 1);
-      delta(c, page, 1);
-      delta(c, chain_page[c][1], 1);
-      delta(c, page, 1);
-      delta(c, chain_page[c][CHAIN_PAGES - 1], 1);
-      delta(c, page, 127);
-      delta(c, page, 127);
-    end
-    wait_all();
-    for (int c = 0; c < CORES; c++)
-      if (pair_statuses(c, first[c], "chain with another bank before the +127s"))
-        hit("chain_open_other_bank");
-    restore_chain_pages(CHAIN_PAGES);
+    page = chain_page[c][0];
+    first = responses[c].size();
+    for (int i = 0; i < fillers; i++)
+      delta(c, chain_page[c][2 + i], 1);
+    delta(c, page, 1);
+    delta(c, chain_page[c][1], 1);
+    delta(c, page, 1);
+    delta(c, chain_page[c][CHAIN_PAGES - 1], 1);
+    delta(c, page, 127);
+    delta(c, page, 127);
+    wait_core(c);
+    if (pair_statuses(c, first, "chain with another bank before the +127s"))
+      hit("chain_open_other_bank");
+    restore_chain_pages(c);
   endtask
 
   // Behind seven stalled fillers, eleven more fillers, P +1, D +1, P +1, P +127 (B), Q +1 and
   // P +127 (M) go one a cycle, so B is the sixteenth delta held. Opening cycles after the first of
-  // the eleven is accepted, rsp_ready is high for two cycles and low again for 60. Cores 4 to 7
-  // take part only for openings of 11 to 15.
-  task automatic chain_two_out(input int opening);
-    bit active [CORES];
-    bit armed [CORES];
-    bit busy;
-    int first [CORES];
-    int mark [CORES];
+  // the eleven is accepted, rsp_ready is high for two cycles and low again for 60.
+  task automatic chain_two_out(input int c, input int opening);
+    int first;
+    int mark;
     int page;
-    for (int c = 0; c < CORES; c++) begin
-      active[c] = c < 4 || (opening >= 11 && opening <= 15);
-      armed[c] = !active[c];
-      if (!active[c])
-        continue;
-      first[c] = responses[c].size();
-      rsp_mode[c] = READY_OFF;
-      for (int i = 0; i < 7; i++)
-        delta(c, chain_page[c][2 + i], 1);
-    end
+    page = chain_page[c][0];
+    first = responses[c].size();
+    rsp_mode[c] = READY_OFF;
+    for (int i = 0; i < 7; i++)
+      delta(c, chain_page[c][2 + i], 1);
     tick(60);
-    for (int c = 0; c < CORES; c++)
-      if (active[c]) begin
-        page = chain_page[c][0];
-        mark[c] = accepted[c];
-        for (int i = 0; i < 11; i++)
-          delta(c, chain_page[c][9 + i], 1);
-        delta(c, page, 1);
-        delta(c, chain_page[c][1], 1);
-        delta(c, page, 1);
-        delta(c, page, 127);
-        delta(c, chain_page[c][CHAIN_PAGES - 1], 1);
-        delta(c, page, 127);
-      end
 
-    // open each channel for two cycles
+    mark = accepted[c];
+    for (int i = 0; i < 11; i++)
+      delta(c, chain_page[c][9 + i], 1);
+    delta(c, page, 1);
+    delta(c, chain_page[c][1], 1);
+    delta(c, page, 1);
+    delta(c, page, 127);
+    delta(c, chain_page[c][CHAIN_PAGES - 1], 1);
+    delta(c, page, 127);
+
+    // open the channel for two cycles
     // The script starts with the next edge, so the edge of the first acceptance counts as zero.
-    busy = 1;
-    for (int i = 0; i < 200 && busy; i++) begin
+    for (int i = 0; i < 200 && accepted[c] == mark; i++)
       tick();
-      busy = 0;
-      for (int c = 0; c < CORES; c++) begin
-        if (!armed[c] && accepted[c] > mark[c]) begin
-          rsp_script[c] = {};
-          repeat (opening - 1)
-            rsp_script[c].push_back(1'b0);
-          rsp_script[c].push_back(1'b1);
-          rsp_script[c].push_back(1'b1);
-          armed[c] = 1;
-        end
-        busy = busy || !armed[c] || rsp_script[c].size() > 0;
-      end
-    end
-    if (busy)
-      fail("bench: a chain core did not have its first filler accepted");
+    if (accepted[c] == mark)
+      fail($sformatf("bench: core %0d did not have its first chain filler accepted", c));
+    rsp_script[c] = {};
+    repeat (opening - 1)
+      rsp_script[c].push_back(1'b0);
+    rsp_script[c].push_back(1'b1);
+    rsp_script[c].push_back(1'b1);
+    while (rsp_script[c].size() > 0)
+      tick();
     tick(60);
-    for (int c = 0; c < CORES; c++)
-      rsp_mode[c] = READY_ON;
-    wait_all();
-    for (int c = 0; c < CORES; c++)
-      if (active[c] && pair_statuses(c, first[c], "chain with two responses out"))
-        hit("chain_sixteenth_two_out");
-    restore_chain_pages(CHAIN_PAGES);
+
+    rsp_mode[c] = READY_ON;
+    wait_core(c);
+    if (pair_statuses(c, first, "chain with two responses out"))
+      hit("chain_sixteenth_two_out");
+    restore_chain_pages(c);
   endtask
 
   // A quota packet accepted in cycle written takes effect for requests accepted from written + 1 to
