@@ -251,6 +251,7 @@ module pba_tb;
 
   // ROUNDS
   bit     round_open = 0;
+  bit     busy_round = 0;                // the round of lowwater that releases everything is running
   longint held_edge = -100;
   longint rise_edge = 0;
   longint fall_edge = 0;
@@ -1093,7 +1094,7 @@ module pba_tb;
       if (pr_ack[c] && high && !acked[c]) begin
         acked[c] = 1'b1;
         ack_edge[c] = edge_index;
-        if (acked == 8'hFF && every_buffer_busy())
+        if (acked == 8'hFF && busy_round && every_buffer_busy())
           hit("last_ack_with_every_buffer_busy");
       end
     end
@@ -2089,6 +2090,7 @@ module pba_tb;
     end
     if (cut("last_ack_with_every_buffer_busy"))
       wait_all();
+    busy_round = 1;
     acked_edge = 0;
     for (int i = 0; i < 400 && acked != 8'hFF; i++) begin
       for (int c = 0; c < CORES; c++)
@@ -2099,6 +2101,7 @@ module pba_tb;
     end
     if (acked != 8'hFF)
       fail($sformatf("acknowledgements %b after the last RELEASEs", acked));
+    busy_round = 0;
     wait_round(0, 600);
     tick(8);
     for (int c = 0; c < CORES; c++)
