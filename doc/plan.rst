@@ -748,39 +748,45 @@ run finds it so.
 With its response channel stalled, a core must never have more than 26
 requests accepted and not answered. DELTAs alone reach 25 on every core, and
 ALLOCs alone 8. In the mixes each core splits its 30 requests at its own
-point. Core 5, sending 22 DELTAs and then 8 ALLOCs, has 27 in cycle 2,800 of
+point. Core 5, sending 22 DELTAs and then 8 ALLOCs, has 27 in cycle 2,808 of
 the stall run and 28 at most, and core 6 with 24 DELTAs and 6 ALLOCs reaches
 29. DELTAs behind 4 to 6 ALLOCs reach 27 to 29 (cores 3 to 5). The check stays
 in the stall run, after every other check, and fails it. The miss is listed
 with the bench's pending items.
 
+The greset run starts from a random power-up state (``+verilator+rand+reset+2
++verilator+seed+3``). The other runs start from one fixed state, every flop
+at one in the sign-off command's runs. A reset that fails to reach a flop
+shows only from a power-up value that the reset would have changed.
+
 Every run uses the bench's default gclk period of 1.176 ns (the 850 MHz
 grade). Only the 1 GHz grade's power workload runs the workload run at
 1.0 ns. We ran all twelve runs at 1.0 ns too: every ``FIGURE`` and ``CASE``
-line is the same as at 1.176 ns except the run's length in cycles, which moves
-by 1 to 1,100 cycles, because eclk keeps its 2.5 ns and the waits for the
-event port take more gclk cycles. The periods therefore change no result of
-the RTL bench, and only the power figure depends on the period.
+line is the same as at 1.176 ns, and only the run's length in cycles moves,
+by -1 to +1,175 cycles, because eclk keeps its 2.5 ns and the waits for the
+event port take more gclk cycles. The stall run's miss moves by one cycle for
+the same reason. The periods therefore change no result of the RTL bench, and
+only the power figure depends on the period.
 
-The times below are those of the RTL bench on the simulator, one run after
-another as ``make bench`` runs them, averaged over two passes before and after
-the cases above were added. The workload run also runs at 1.0 ns in the 1 GHz
+The times below are those of the bench as the sign-off command builds it,
+one run after another on an idle machine, before and after the cases above
+were added (run bench-01). The workload run also runs at 1.0 ns in the 1 GHz
 grade's power run.
 
 ========= ========= =========== ==========
 Run       Period    Before (s)  After (s)
 ========= ========= =========== ==========
-workload  1.176 ns  0.44        0.53
-latency   1.176 ns  0.44        0.73
-steal     1.176 ns  1.75        2.39
-lowwater  1.176 ns  0.35        3.59
-quota     1.176 ns  1.58        1.63
-errors    1.176 ns  1.06        1.71
-exhaust   1.176 ns  1.03        1.22
-hotpage   1.176 ns  0.45        2.32
-config    1.176 ns  0.33        0.53
-greset    1.176 ns  0.33        0.30
-ereset    1.176 ns  0.34        0.33
-stall     1.176 ns  0.40        1.38
-all                 8.5         16.6
+workload  1.176 ns  0.23        0.25
+latency   1.176 ns  0.19        0.28
+steal     1.176 ns  0.94        1.24
+lowwater  1.176 ns  0.15        3.61
+quota     1.176 ns  0.63        0.55
+errors    1.176 ns  0.48        0.55
+exhaust   1.176 ns  0.31        1.37
+hotpage   1.176 ns  0.14        3.27
+config    1.176 ns  0.13        0.18
+greset    1.176 ns  0.12        0.12
+ereset    1.176 ns  0.12        0.17
+stall     1.176 ns  0.17        0.54
+all                 3.6         12.1
 ========= ========= =========== ==========

@@ -222,3 +222,13 @@ takes only without ``--record``) compares its own.
      - 0
      - 0 (router and sign-off), LVS pass
      - 13,433 um2, 54.9%
+   * - `bench-01 <bench-01.rst>`_
+     - bench of ab1ca3d and later on the RTL of release 1.2, function checks
+       of sign-off on a review copy
+     - bench, coverage and mutants of four draws; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as signoff-06

@@ -36,6 +36,17 @@ everything in 2 h 25 min and ended in `SIGNOFF PASS pba: 30 passed` and
 items, and with all twelve own checks and the read-backs of all twelve
 hand-off views passing (run signoff-06, section "Clean release build").
 
+**Release 1.3 is not cut.** The bench of run bench-01 drives every case
+where the interface note gives an outcome or a free order for requests that
+meet, and its stall run fails on the release 1.2 RTL. With its response
+channel stalled, a core that sends ALLOCs behind DELTAs, or DELTAs behind
+ALLOCs, has up to 29 requests accepted and not answered, where the interface
+note allows 26. The core port's `req_ready` looks only at its skid buffer,
+and the four-place ALLOC queue fills behind the stalled output buffer. Run
+bench-01 gives the cause and the smallest fix, which was tried on a copy of
+the RTL only. rtl/ is unchanged, the failing check stays in and is listed in
+`tb/pending`, and release 1.2 stands as signed off with its earlier bench.
+
 ## Targets and results
 
 All release 1.2 figures come from run signoff-06, a `make signoff` from a
@@ -77,6 +88,12 @@ sign-off command's. The last column is release 1.1 (run signoff-05, commit
 | Merge rate | 2.0 a cycle | 2.00 (bench workload) | 2.00 | 2.00 |
 | Refill latency | 7 cycles | ALLOC streams answered at most 6 cycles apart at refill level 4 | same | same |
 | Coverage, mutants | 90% of lines and branches, the command's bars (85% and 70%) | 99.79% of lines, 99.74% of branches; 27 of 30 and 17 of 20 mutants caught | same RTL | 99.80%, 94.61%; 26 of 30, 16 of 20 |
+
+With the bench of run bench-01, coverage is unchanged (99.79% of lines,
+99.74% of branches) and the default draw catches 29 of 30 and 18 of 20
+mutants. Both were measured on a copy of that bench in which the failing
+stall check prints its line instead of failing, since the sign-off command
+measures neither while a run fails.
 
 The idle figures are the project's own (`make idle-power`): the final netlist
 runs idle for 2,000 cycles after init with both clocks running at the grade's
@@ -165,8 +182,10 @@ Not judged in full:
 - The SRAM has a typical view only, so every path into and out of the SRAMs,
   and the SRAM power, are estimates with a 10% derate.
 - The bench runs gclk at 1.176 ns in both configurations, the period of the
-  design's description. It is cycle based, so none of its figures depends on
+  design's description. It is cycle based, so none of its results depends on
   it. The 1 GHz power check runs its workload at 1.0 ns.
+- The greset run starts from a random power-up state of its own seed, so its
+  gate-level runs all start from that one state.
 - The hand-off SDC holds one corner for each bound (SS for setup, FF for
   hold), and the timing views have an ideal clock edge at the clock ports.
 
@@ -179,7 +198,12 @@ Closed:
   (`doc/correlation.rst`) and the integration note (`doc/integration.rst`,
   with the table of both grades);
 - the full RTL with its reference model and the twelve-run self-checking
-  bench (locked), in Verilator and in the four-state simulator;
+  bench, in Verilator and in the four-state simulator;
+- the bench of run bench-01: every case where the interface note gives an
+  outcome or a free order for requests that meet is driven, counted at the
+  ports and tabled in the plan's Verification section, a count at zero fails
+  its run, and `make bench-cuts` shows every count failing once with its
+  stimulus cut;
 - the flow from synthesis to GDS: floorplan, power grid, scan, placement,
   clock tree with the chains stitched again by clock leaf, routing, ECO,
   fill, final report on the open extraction, and GDS, each a script and a
@@ -195,12 +219,16 @@ Closed:
   and a clean release build of commit 8282196 (signoff-06).
 
 Open:
-- Six mutants of the new draw survive (27 of 30 and 17 of 20 caught, over
-  the bars of 85% and 70%). Three change nothing that a port can show: a gate
-  term stuck high, the reset of registers read only with their own valid, and
-  a reset value replaced by itself. The other three were not traced. The
-  bench is locked, and each mutant is listed with its place in
-  `signoff/pending`.
+- The stalled-core bound: the stall run fails on the release 1.2 RTL with 29
+  requests open where the interface note allows 26 (above, and run
+  bench-01). Coverage and mutants are therefore listed as open for the
+  sign-off command too, which judges neither while a run fails.
+- Surviving mutants of the default draw with the bench of bench-01: 21 and
+  106 change nothing that a port can show, and 99 changes only an order that
+  the note leaves free. Each stands in `tb/pending` with its reason. The
+  survivors of seeds 1 to 3 are answered in run bench-01: 11 change nothing
+  that a port can show, and 3 change only a timing or an order that the note
+  leaves free, so no check written from it can fail on them.
 - The comparison with the release 1.0 RTL (`make equiv-base`) found no
   answer on this RTL in ten minutes and was taken out of the own checks.
   Release 1.1 was proven equal to 1.0 that way, and `make equiv-previous`
@@ -250,6 +278,7 @@ synthesis, layout, simulation and equivalence tools listed in
 | `bash .ci/run` | the test command: specification lock, design, bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan check, and the scan and four-state checks of the placed netlist |
 | `make bench` | every bench run in Verilator |
 | `make bench-four-state` | every bench run in the four-state simulator |
+| `make bench-cuts` | every bench run once for each of its counted cases with that case's stimulus cut; each must fail on it |
 | `make synth` | synthesis into `build/synth` |
 | `make place` | technology set-up, synthesis, floorplan, power grid, scan, placement |
 | `make gds` | clock tree, routing, ECO stage, fill, the GDS and the final report on the open extraction |
