@@ -198,7 +198,8 @@ Closed:
   (`doc/correlation.rst`) and the integration note (`doc/integration.rst`,
   with the table of both grades);
 - the full RTL with its reference model and the twelve-run self-checking
-  bench, in Verilator and in the four-state simulator;
+  bench, in Verilator and in the four-state simulator (its stall run fails,
+  see Open);
 - the bench of run bench-01: every case where the interface note gives an
   outcome or a free order for requests that meet is driven, counted at the
   ports and tabled in the plan's Verification section, a count at zero fails
@@ -264,6 +265,9 @@ Weaknesses that no target catches:
   simulator's ordering of clock events (`tools/README.rst`).
 - The idle power is the project's own measurement from one random start,
   without glitches, and the SRAMs' idle power is their model's alone.
+- `make bench` builds the bench of run bench-01 in about 25 minutes, since
+  the compiler takes that long over one very long generated function at its
+  size optimisation. The sign-off command builds the same bench in about two.
 
 ## Building
 
