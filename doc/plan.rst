@@ -710,6 +710,13 @@ partial refill, then full    Refills and steals exhaust   ``partial_then_full_re
 cache reads that wrap        ALLOC              latency   ``cache_reads_that_wrap``            distinct pages, none granted twice
 ============================ ================== ========= ==================================== ============================================
 
+The three chain cases of hotpage that follow a stalled backlog, an open
+channel with a delta to another reference bank, and two responses let out
+run one core at a time, with every other core idle. Each aims at a
+one-cycle gap in one core's stream, when the two credits that the core holds
+for a reference bank come back in consecutive cycles, and another core's
+traffic on that bank closes the gap.
+
 The case of a freeing RELEASE behind later deltas first also held every
 response owed to the round to CLOSE_LAG, and failed. The RELEASE's response
 left one cycle before the bench saw pr_req low, not three (core 0, RELEASE of
