@@ -18,6 +18,7 @@ include $(wildcard tools/*.mk)
 include flow/tech/rc.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk
 
 .PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean \
     cts route eco finish final-report gds check-clock signoff

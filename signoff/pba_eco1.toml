@@ -1,0 +1,62 @@
+include = "signoff/pba_eco1.limits.toml"
+design = "build/eco/src/design.json"
+
+[vars]
+synth = "build/eco/synth"
+flow = "build/eco/flow"
+
+[files]
+synth = "$synth/pba.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final.gds"
+
+# MODES
+# The 850 MHz grade: gclk at 1,176 ps. The layout is closed at the 1 GHz
+# grade (signoff/pba_1000.toml) and timed here at this grade's period.
+[[mode]]
+name = "func"
+sdc = ["constraints/pba_func.sdc"]
+vars = { GCLK_PERIOD = "1176" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pba_shift.sdc"]
+vars = { GCLK_PERIOD = "1176" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after the first global placement, and stitched again by clock leaf after the clock tree"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["grst_n", "erst_n"]
+reason = "asynchronous pin resets, each sampled by two flops in its own domain and used synchronously"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_queue.event_request", "u_event_port.event_acknowledge"]
+reason = "four-phase request and acknowledge of the event crossing, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_queue.event_data"]
+reason = "event word held stable while the request is high, and loaded on the eclk side only after the synchronized request"
+
+# NETLIST STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["core*_req_data[13]", "core*_req_data[14]", "core*_req_data[15]", "core*_req_data[29]", "core*_req_data[30]", "core*_req_data[31]", "core*_req_data[40]", "core*_req_data[41]", "core*_req_data[42]", "core*_req_data[43]", "core*_req_data[44]", "core*_req_data[45]", "core*_req_data[46]", "core*_req_data[47]", "core*_req_data[48]", "core*_req_data[49]", "core*_req_data[50]", "core*_req_data[51]", "core*_req_data[52]", "core*_req_data[53]", "core*_req_data[54]", "core*_req_data[55]", "core*_req_data[56]", "core*_req_data[57]", "core*_req_data[58]", "core*_req_data[59]", "core*_req_data[60]", "core*_req_data[61]", "core*_req_data[62]", "core*_req_data[63]"]
+reason = "request bits 15:13, 31:29 and 63:40 carry no field, and the interface note says they are ignored"
+
+# HAND-OFF
+[[rebuilt]]
+committed = "views/pba.lef"
+built = "build/handoff/pba.lef"
