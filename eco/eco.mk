@@ -17,3 +17,60 @@ $(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_design.py design.json $(wildcard rtl/*
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) -s --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
+
+# THE ECO'S LOGIC
+# The new registers and the changed ready registers, with their cones, taken
+# from the reference netlist (tools/eco.mk builds it).
+ECO_CHANGED = 'core*.u_port.ready_q$$*'
+
+$(ECO_DIR)/cones.tcl: scripts/eco_cones.py $(ECO_DIR)/synth/pba.v $(NETLIST)
+	python3 scripts/eco_cones.py --reference $(ECO_DIR)/synth/pba.v --frozen $(NETLIST) --lef $(SC_LEFS) \
+	    --changed $(ECO_CHANGED) --out $@
+
+# THE ECO STAGE
+# It starts from the routed release 1.2 block and writes its checkpoints, the
+# last as 5_eco, into a flow folder of its own. The frozen flow's fill and
+# final stages then finish it there.
+ECO_RESULTS = $(ECO_DIR)/flow
+ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs
+
+define eco_stage
+	@mkdir -p $(ECO_RESULTS)/reports $(ECO_RESULTS)/logs
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(2) $(PNR) -log $(ECO_RESULTS)/logs/$(1).log $(3) > /dev/null; status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" >> $(ECO_RESULTS)/logs/times.txt; \
+	tail -n 3 $(ECO_RESULTS)/logs/$(1).log; exit $$status
+endef
+
+.PHONY: eco1
+eco1: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/5_eco.odb: flow/eco1.tcl $(STAGE_INPUTS) $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.odb $(SDC_FILE)
+	$(call eco_stage,5_eco,ECO_START=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl,flow/eco1.tcl)
+
+$(ECO_RESULTS)/6_final.odb: flow/finish.tcl $(ECO_RESULTS)/5_eco.odb
+	$(call eco_stage,6_final,,flow/finish.tcl)
+
+# FINISH, VIEWS AND OWN CHECKS OF THE ECO
+# The frozen flow's rules run again on the ECO's folder. The ECO changes
+# nothing before routing, so the placement and clock tree checkpoints that
+# some checks read are the frozen ones, linked in.
+ECO_VARS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs \
+    HANDOFF_DIR=$(ECO_DIR)/handoff NETLIST=$(ECO_DIR)/synth/pba.v SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN)
+ECO_MAKE = $(MAKE) $(ECO_VARS) -o $(ECO_RESULTS)/5_eco.odb -o $(ECO_DIR)/synth/pba.v
+ECO_LINKED = 2_3_scan.def 3_place.def 3_place.odb 3_place.v 4_cts.odb 4_cts.def 4_cts_tree.def 4_cts_tree.odb \
+    reports/3_place_timing.rpt
+ECO_OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins grade-margins check-vt \
+    clock-gating gate-enables equiv-final idle-power
+
+.PHONY: eco-links eco-views eco-checks
+eco-links: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/3_place_timing.rpt
+	@mkdir -p $(ECO_RESULTS)/reports
+	@for file in $(ECO_LINKED); do ln -sfn $(abspath $(RESULTS_DIR))/$$file $(ECO_RESULTS)/$$file; done
+
+eco-views: $(ECO_RESULTS)/6_final.odb eco-links
+	$(ECO_MAKE) gds final-report
+	$(ECO_MAKE) -j $(HANDOFF_JOBS) handoff NUM_CORES=1
+
+eco-checks: eco-views
+	@status=0; for check in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; exit $$status

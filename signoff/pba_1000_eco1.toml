@@ -65,4 +65,45 @@ reason = "request bits 15:13, 31:29 and 63:40 carry no field, and the interface 
 # HAND-OFF
 [[rebuilt]]
 committed = "views/pba.lef"
-built = "build/handoff/pba.lef"
+built = "build/eco/handoff/pba.lef"
+
+# ECO 1
+# The ECO's layout starts from the routed release 1.2 block, which the frozen
+# flow rebuilds.
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The clock tree gains the 48 new flops (five count bits and rsp_taken in each
+# core port) on the leaf of their port's ready register. Placement loses the
+# gates of the eight old ready-register cones that drive nothing once each
+# ready register loads from its new cone.
+except = [
+    "core[*].u_port.open_count[*]$_SDFF_PP0_", "core[*].u_port.rsp_taken$_SDFF_PP0_",
+    "_074839_", "_077860_", "_080906_", "_081326_", "_088479_", "_088988_", "_089198_",
+    "_089199_", "_091056_", "_091866_", "_094104_", "_096497_", "_096606_", "_104485_",
+    "_105389_", "_105730_", "_105743_", "_105744_", "_105851_", "_106652_", "_111053_",
+    "_111060_", "_112998_", "_112999_", "_116647_", "_121938_", "_121939_",
+]
+reason = "ECO 1 adds each core port's open-request count as new scan flops on the ungated leaf of the port's ready register, and replaces the ready register's input cone; the cells of the old cones that no longer drive anything are removed"
+
+# Bounds from the trial run of the ECO stage: 458 cells added, 27 removed,
+# none moved or resized, 841 nets routed again.
+[[goal]]
+figure = "cells_added"
+max = 500
+
+[[goal]]
+figure = "cells_removed"
+max = 27
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 900
