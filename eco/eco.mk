@@ -45,8 +45,10 @@ endef
 .PHONY: eco1
 eco1: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_eco.odb: flow/eco1.tcl $(STAGE_INPUTS) $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.odb $(SDC_FILE)
-	$(call eco_stage,5_eco,ECO_START=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl,flow/eco1.tcl)
+$(ECO_RESULTS)/5_eco.odb: flow/eco1.tcl $(STAGE_INPUTS) $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.odb $(SDC_FILE) \
+    $(REPORTS_DIR)/scan_chains.txt
+	$(call eco_stage,5_eco,ECO_START=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl \
+	    ECO_SCAN_ORDER=$(REPORTS_DIR)/scan_chains.txt,flow/eco1.tcl)
 
 $(ECO_RESULTS)/6_final.odb: flow/finish.tcl $(ECO_RESULTS)/5_eco.odb
 	$(call eco_stage,6_final,,flow/finish.tcl)
@@ -56,7 +58,8 @@ $(ECO_RESULTS)/6_final.odb: flow/finish.tcl $(ECO_RESULTS)/5_eco.odb
 # nothing before routing, so the placement and clock tree checkpoints that
 # some checks read are the frozen ones, linked in.
 ECO_VARS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs \
-    HANDOFF_DIR=$(ECO_DIR)/handoff NETLIST=$(ECO_DIR)/synth/pba.v SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN)
+    HANDOFF_DIR=$(ECO_DIR)/handoff NETLIST=$(ECO_DIR)/synth/pba.v SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN) \
+    EQUIV_NAME=eco_6_final GATE_DIR=$(ECO_DIR)/gate IDLE_DIR=$(ECO_DIR)/idle
 ECO_MAKE = $(MAKE) $(ECO_VARS) -o $(ECO_RESULTS)/5_eco.odb -o $(ECO_DIR)/synth/pba.v
 ECO_LINKED = 2_3_scan.def 3_place.def 3_place.odb 3_place.v 4_cts.odb 4_cts.def 4_cts_tree.def 4_cts_tree.odb \
     reports/3_place_timing.rpt

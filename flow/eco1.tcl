@@ -298,6 +298,26 @@ dict for {core flops} $by_core {
     puts "eco1: core $core: [llength $flops] flops after [$anchor getName], scan enable from [lsort -unique [lmap f $flops {[[$f findITerm SE] getNet] getName}]]"
 }
 
+# The chain list of the start gets the new flops after their ready register.
+set channel [open $env(ECO_SCAN_ORDER)]
+set order [split [string trimright [read $channel]] \n]
+close $channel
+set followers {}
+dict for {core flops} $by_core {
+    dict set followers [[lindex [dict get $anchors $core] 0] getName] [lmap flop $flops {$flop getName}]
+}
+set channel [open $env(REPORTS_DIR)/scan_chains.txt w]
+foreach line $order {
+    puts $channel $line
+    lassign [split $line " "] chain clock name
+    if {[dict exists $followers $name]} {
+        foreach flop [dict get $followers $name] { puts $channel "$chain $clock $flop" }
+        dict unset followers $name
+    }
+}
+close $channel
+if {[dict size $followers]} { stop "[dict keys $followers] are missing from the chain list" }
+
 # PLACEMENT
 # Every start cell is locked, so only the new cells find legal sites.
 foreach inst [$block getInsts] {
