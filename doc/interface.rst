@@ -171,10 +171,12 @@ Order and timing
   applied a cycle. Deltas aimed at one reference bank are applied at one every
   two cycles.
 - A core stalling its response channel delays only its own requests: its
-  delta buffer keeps each entry until its response has left the pool, and
-  when its 16 entries, the port's four finished-delta slots, its output
-  buffer and its request registers are full, ``req_ready`` falls for that
-  core alone. A stalled core can have at most 26 requests accepted and not
+  delta buffer keeps each entry until its response has left the pool. The
+  core port counts the requests that it has accepted and not answered,
+  wherever they wait (the 16 delta-buffer entries, the four finished-delta
+  slots, the four-place ALLOC queue, the output buffer and the request
+  registers), and ``req_ready`` falls for that core alone before the count
+  can pass 26. A stalled core can have at most 26 requests accepted and not
   answered.
 
 Refills and steals
