@@ -42,6 +42,8 @@ define eco_stage
 	tail -n 3 $(ECO_RESULTS)/logs/$(1).log; exit $$status
 endef
 
+# The frozen flow's own rules serve when make runs again on the ECO's folder.
+ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
 .PHONY: eco1
 eco1: $(ECO_RESULTS)/6_final.gds
 
@@ -52,6 +54,7 @@ $(ECO_RESULTS)/5_eco.odb: flow/eco1.tcl $(STAGE_INPUTS) $(ECO_DIR)/cones.tcl $(R
 
 $(ECO_RESULTS)/6_final.odb: flow/finish.tcl $(ECO_RESULTS)/5_eco.odb
 	$(call eco_stage,6_final,,flow/finish.tcl)
+endif
 
 # FINISH, VIEWS AND OWN CHECKS OF THE ECO
 # The frozen flow's rules run again on the ECO's folder. The ECO changes
