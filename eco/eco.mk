@@ -45,7 +45,7 @@ endef
 # The frozen flow's own rules serve when make runs again on the ECO's folder.
 ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
 .PHONY: eco1
-eco1: $(ECO_RESULTS)/6_final.gds
+eco1: eco-views
 
 $(ECO_RESULTS)/5_eco.odb: flow/eco1.tcl $(STAGE_INPUTS) $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.odb $(SDC_FILE) \
     $(REPORTS_DIR)/scan_chains.txt
