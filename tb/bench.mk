@@ -8,9 +8,22 @@ BENCH_PERIOD ?= 1.176
 BENCH_RUNS = tb/runs.txt
 BENCH_SOURCES = tb/pba_model.sv $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/models/*.v)) tb/pba_tb.sv
 BENCH_VERILATOR = $(BENCH_DIR)/verilator
+BENCH_OBJ = $(BENCH_VERILATOR)/obj
 
-BENCH_VERILATOR_FLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module pba_tb \
+BENCH_VERILATOR_FLAGS = --cc --exe --main --timing -Wno-fatal -Wno-lint -Wno-style --top-module pba_tb \
   --build-jobs 4 --threads 1
+
+# LONG FUNCTIONS
+# Verilator cannot split a coroutine, and the bench's initial block is one of about 160,000 lines.
+# The compiler needs over ten minutes for it at the fast-path -Os and half a minute unoptimised.
+# Every fast-path file over 4 MB is therefore built at the slow-path level and without the fast
+# precompiled header, which the compiler rejects at another level. The settings are private to keep
+# them off the header itself, and the list is read when the rule for pba_tb runs, after Verilator
+# has written the files.
+BENCH_LONG_OBJECTS = $(patsubst %.cpp,%.o,$(notdir $(shell find $(BENCH_OBJ) -maxdepth 1 -name 'Vpba_tb_*.cpp' \
+  ! -name '*Slow.cpp' -size +4M)))
+BENCH_LONG_FLAGS = $(if $(BENCH_LONG_OBJECTS),--eval='$(BENCH_LONG_OBJECTS): private OPT_FAST = $$(OPT_SLOW)' \
+  --eval='$(BENCH_LONG_OBJECTS): private VK_PCH_I_FAST =')
 
 # Runs one line of the run list. A run passes when its last line of its own output is BENCH PASS
 # and it printed no BENCH FAIL or error. Lines that start with "- " come from the simulator.
@@ -27,9 +40,13 @@ endef
 
 bench-build: $(BENCH_VERILATOR)/pba_tb
 
-$(BENCH_VERILATOR)/pba_tb: $(BENCH_SOURCES)
+$(BENCH_OBJ)/Vpba_tb.mk: $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_VERILATOR)
-	verilator $(BENCH_VERILATOR_FLAGS) -Mdir $(BENCH_VERILATOR)/obj -o ../pba_tb $(BENCH_SOURCES) > $(BENCH_VERILATOR)/build.log 2>&1 \
+	verilator $(BENCH_VERILATOR_FLAGS) -Mdir $(BENCH_OBJ) -o ../pba_tb $(BENCH_SOURCES) > $(BENCH_VERILATOR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_VERILATOR)/build.log; exit 1; }
+
+$(BENCH_VERILATOR)/pba_tb: $(BENCH_OBJ)/Vpba_tb.mk
+	$(MAKE) -C $(BENCH_OBJ) -f Vpba_tb.mk -j 4 $(BENCH_LONG_FLAGS) >> $(BENCH_VERILATOR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_VERILATOR)/build.log; exit 1; }
 
 bench: $(BENCH_VERILATOR)/pba_tb
