@@ -48,9 +48,9 @@ ifneq ($(RESULTS_DIR),$(ECO_RESULTS))
 eco1: eco-views
 
 $(ECO_RESULTS)/5_eco.odb: flow/eco1.tcl $(STAGE_INPUTS) $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.odb $(SDC_FILE) \
-    $(REPORTS_DIR)/scan_chains.txt
+    $(REPORTS_DIR)/scan_chains.txt $(REPORTS_DIR)/6_final_timing.rpt
 	$(call eco_stage,5_eco,ECO_START=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl \
-	    ECO_SCAN_ORDER=$(REPORTS_DIR)/scan_chains.txt,flow/eco1.tcl)
+	    ECO_START_REPORTS=$(REPORTS_DIR),flow/eco1.tcl)
 
 $(ECO_RESULTS)/6_final.odb: flow/finish.tcl $(ECO_RESULTS)/5_eco.odb
 	$(call eco_stage,6_final,,flow/finish.tcl)

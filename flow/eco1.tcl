@@ -1,9 +1,12 @@
 source [file dirname [info script]]/common.tcl
 
 # START
-# The routed release 1.2 block, as the frozen flow left it, with its fill.
+# The routed release 1.2 block, as the frozen flow left it, with its fill. Its
+# stage figures begin the ECO's own.
 read_corner_libraries
 read_db $env(ECO_START)
+file mkdir $env(REPORTS_DIR)
+file copy -force $env(ECO_START_REPORTS)/figures.txt $env(REPORTS_DIR)/figures.txt
 set ::clock_tree_built 1
 source $env(TECH_DIR)/cells.tcl
 source $env(ECO_CONES)
@@ -299,7 +302,7 @@ dict for {core flops} $by_core {
 }
 
 # The chain list of the start gets the new flops after their ready register.
-set channel [open $env(ECO_SCAN_ORDER)]
+set channel [open $env(ECO_START_REPORTS)/scan_chains.txt]
 set order [split [string trimright [read $channel]] \n]
 close $channel
 set followers {}

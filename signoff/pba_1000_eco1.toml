@@ -107,3 +107,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 900
+
+# FAULTS
+# The bound's compare moved from 26 to 27 in the ECO's patch lets a stalled
+# core reach 27 open requests; the stall run must catch it.
+[[fault]]
+patch = "eco/faults/bound_off_by_one.patch"
+build = "make eco-source"
+fails = "bench"
