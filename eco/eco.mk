@@ -63,7 +63,8 @@ endif
 # there.
 ECO_VARS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs \
     HANDOFF_DIR=$(ECO_DIR)/handoff NETLIST=$(ECO_DIR)/synth/pba.v SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN) \
-    EQUIV_NAME=eco_6_final GATE_DIR=$(ECO_DIR)/gate IDLE_DIR=$(ECO_DIR)/idle
+    EQUIV_NAME=eco_6_final GATE_DIR=$(ECO_DIR)/gate IDLE_DIR=$(ECO_DIR)/idle \
+    CLOCK_GATING_REASONS=$(ECO_DIR)/clock_gating_reasons.txt
 ECO_COPIED = 2_3_scan.def 3_place.def 3_place.odb 3_place.v 4_cts.odb 4_cts.def 4_cts_tree.def 4_cts_tree.odb \
     reports/3_place_timing.rpt
 ECO_MAKE = $(MAKE) $(ECO_VARS) -o $(ECO_RESULTS)/5_eco.odb -o $(ECO_DIR)/synth/pba.v \
@@ -80,5 +81,10 @@ eco-views: $(ECO_RESULTS)/6_final.odb eco-copies
 	$(ECO_MAKE) gds final-report
 	$(ECO_MAKE) -j $(HANDOFF_JOBS) handoff NUM_CORES=1
 
-eco-checks: eco-views
+# The count is ungated by design, so the ECO adds its reason to the frozen list.
+$(ECO_DIR)/clock_gating_reasons.txt: scripts/clock_gating_reasons.txt eco/clock_gating_reasons.txt
+	@mkdir -p $(@D)
+	cat $^ > $@
+
+eco-checks: eco-views $(ECO_DIR)/clock_gating_reasons.txt
 	@status=0; for check in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; exit $$status

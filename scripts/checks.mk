@@ -21,13 +21,14 @@ check-vt: $(VT_CHECK_DEF)
 .PHONY: clock-gating
 CLOCK_GATING_MIN_SHARE = 70
 CLOCK_GATING_NETLIST ?= $(RESULTS_DIR)/6_final.v
+CLOCK_GATING_REASONS ?= scripts/clock_gating_reasons.txt
 CLOCK_GATING_MODELS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
     $(sort $(wildcard tb/models/*.v))
 
-clock-gating: $(CLOCK_GATING_NETLIST) scripts/clock_gating.py scripts/clock_gating_reasons.txt
+clock-gating: $(CLOCK_GATING_NETLIST) scripts/clock_gating.py $(CLOCK_GATING_REASONS)
 	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
 	@python3 scripts/clock_gating.py $(CLOCK_GATING_NETLIST) --models $(CLOCK_GATING_MODELS) \
-	    --reset-flops '^u_[ge]clk_reset[.]stage2' --reasons scripts/clock_gating_reasons.txt --min-share $(CLOCK_GATING_MIN_SHARE) \
+	    --reset-flops '^u_[ge]clk_reset[.]stage2' --reasons $(CLOCK_GATING_REASONS) --min-share $(CLOCK_GATING_MIN_SHARE) \
 	    --report $(REPORTS_DIR)/clock_gating.txt > $(LOG_DIR)/clock_gating.log 2>&1; status=$$?; \
 	sed -n '3,7p' $(LOG_DIR)/clock_gating.log; grep -E 'ungated flops|^MISS|^clock_gating' $(LOG_DIR)/clock_gating.log; \
 	exit $$status
