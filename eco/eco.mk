@@ -58,24 +58,30 @@ endif
 
 # FINISH, VIEWS AND OWN CHECKS OF THE ECO
 # The frozen flow's rules run again on the ECO's folder. The ECO changes
-# nothing before routing, so the placement and clock tree checkpoints that
-# some checks read are copies of the frozen ones, which make must not remake
-# there.
+# nothing before routing, so the frozen checkpoints up to routing are copied
+# there with their dates, which some checks read and which make then takes as
+# up to date. A stage rule must never run on that folder: make would place and
+# route the ECO's netlist afresh there, so such a rule stops instead.
 ECO_VARS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs \
-    HANDOFF_DIR=$(ECO_DIR)/handoff NETLIST=$(ECO_DIR)/synth/pba.v SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN) \
+    HANDOFF_DIR=$(ECO_DIR)/handoff SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN) \
     EQUIV_NAME=eco_6_final GATE_DIR=$(ECO_DIR)/gate IDLE_DIR=$(ECO_DIR)/idle \
     CLOCK_GATING_REASONS=$(ECO_DIR)/clock_gating_reasons.txt
-ECO_COPIED = 2_3_scan.def 3_place.def 3_place.odb 3_place.v 4_cts.odb 4_cts.def 4_cts_tree.def 4_cts_tree.odb \
+ECO_STAGES = 2_1_floorplan.odb 2_2_pdn.odb 2_3_scan.odb 3_place.odb 4_cts.odb 5_route.odb 5_route.rcx.spef
+ECO_COPIED = $(ECO_STAGES) 2_3_scan.def 3_place.def 3_place.v 4_cts.def 4_cts_tree.def 4_cts_tree.odb \
     reports/3_place_timing.rpt
-ECO_MAKE = $(MAKE) $(ECO_VARS) -o $(ECO_RESULTS)/5_eco.odb -o $(ECO_DIR)/synth/pba.v \
-    $(foreach file,$(ECO_COPIED),-o $(ECO_RESULTS)/$(file))
+ECO_MAKE = $(MAKE) $(ECO_VARS) -o $(ECO_RESULTS)/5_eco.odb -o $(ECO_DIR)/synth/pba.v
 ECO_OWN_CHECKS = check-floorplan check-clock check-scan check-xprop check-margins grade-margins check-vt \
     clock-gating gate-enables equiv-final idle-power
 
+ifeq ($(RESULTS_DIR),$(ECO_RESULTS))
+$(addprefix $(ECO_RESULTS)/,$(ECO_STAGES) 5_eco.odb):
+	@echo "$@ is out of date: the ECO's folder takes it from the frozen flow or the ECO stage, make eco1 remakes it"; exit 1
+endif
+
 .PHONY: eco-copies eco-views eco-checks
-eco-copies: $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/4_cts.odb $(REPORTS_DIR)/3_place_timing.rpt
+eco-copies: $(addprefix $(RESULTS_DIR)/,$(ECO_COPIED))
 	@mkdir -p $(ECO_RESULTS)/reports
-	@for file in $(ECO_COPIED); do rm -f $(ECO_RESULTS)/$$file; cp $(RESULTS_DIR)/$$file $(ECO_RESULTS)/$$file; done
+	@for file in $(ECO_COPIED); do rm -f $(ECO_RESULTS)/$$file; cp -p $(RESULTS_DIR)/$$file $(ECO_RESULTS)/$$file; done
 
 eco-views: $(ECO_RESULTS)/6_final.odb eco-copies
 	$(ECO_MAKE) gds final-report
