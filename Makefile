@@ -18,7 +18,6 @@ include $(wildcard tools/*.mk)
 include flow/tech/rc.mk
 include scripts/checks.mk
 include scripts/handoff.mk
-include eco/eco.mk
 
 .PHONY: all tech synth floorplan pdn scan place report picture check-floorplan clean \
     cts route eco finish final-report gds check-clock signoff
@@ -196,3 +195,7 @@ signoff:
 
 clean:
 	rm -rf $(TECH_DIR) $(SYNTH_DIR) $(RESULTS_DIR) $(HANDOFF_DIR) $(ECO_DIR)
+
+# ECO 1 comes last, so that its guard on the ECO's folder overrides the stage
+# rules above.
+include eco/eco.mk

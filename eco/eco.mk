@@ -60,10 +60,11 @@ endif
 # The frozen flow's rules run again on the ECO's folder. The ECO changes
 # nothing before routing, so the frozen checkpoints up to routing are copied
 # there with their dates, which some checks read and which make then takes as
-# up to date. A stage rule must never run on that folder: make would place and
-# route the ECO's netlist afresh there, so such a rule stops instead.
+# up to date, with the frozen netlist as the floorplan's input. A stage rule
+# must never run on that folder: make would place and route the ECO's netlist
+# afresh there, so such a rule stops instead.
 ECO_VARS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs \
-    HANDOFF_DIR=$(ECO_DIR)/handoff SYNTH_DIR=$(ECO_DIR)/synth DESIGN_JSON=$(ECO_DESIGN) \
+    HANDOFF_DIR=$(ECO_DIR)/handoff SYNTH_DIR=$(ECO_DIR)/synth NETLIST=$(NETLIST) DESIGN_JSON=$(ECO_DESIGN) \
     EQUIV_NAME=eco_6_final GATE_DIR=$(ECO_DIR)/gate IDLE_DIR=$(ECO_DIR)/idle \
     CLOCK_GATING_REASONS=$(ECO_DIR)/clock_gating_reasons.txt
 ECO_STAGES = 2_1_floorplan.odb 2_2_pdn.odb 2_3_scan.odb 3_place.odb 4_cts.odb 5_route.odb 5_route.rcx.spef
