@@ -12,6 +12,9 @@ ECO_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(o
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_DIR)/pba.v
 
+# Checks of the ECO's layout run make again with SYNTH_DIR on this folder,
+# where the rule of tools.mk serves.
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
 $(ECO_SYNTH_DIR)/pba.v: build/eco/src/design.json $(TECH_DIR)/kit.mk tools/synth.tcl constraints/pba_func.sdc
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
@@ -20,5 +23,6 @@ $(ECO_SYNTH_DIR)/pba.v: build/eco/src/design.json $(TECH_DIR)/kit.mk tools/synth
 	gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(ECO_SYNTH_DIR)/rtl.f > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	    || { rm -f $@; tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	cat $(ECO_SYNTH_DIR)/summary.txt
+endif
 
 endif
