@@ -309,3 +309,59 @@ note or the run records now carry each answer.
        not a bounded number, and its own proof checker accepts its
        certificate. The reset cycles themselves are not compared.
      - ``make equiv-previous``; ``make check-xprop`` on the new netlist
+
+ECO 1 review
+------------
+
+The section "ECO 1: the stalled-core bound" of the plan was read once
+against the requirements and the rest of the plan, before the change was
+made, for every kind of fault. The count and its compare held in the cases
+worked through (grant and merge rates, reset, the first cycle after init,
+scan shift). The cases below held for the section as first written. The
+last was not taken, and its row says why.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 9 37 20
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The count was clocked from the leaf of the port registers around it,
+       most of which are gated. Behind the output buffer's gate, shut while
+       the channel is stalled, the count stops and the port reaches 29
+       again. Behind a gate that opens on an accepted request, a response
+       taken alone loses its decrement, and after 26 of them the core hangs.
+     - serious
+     - The count and ``rsp_taken`` load every cycle from the ungated leaf of
+       ``ready_q``, and no gate is added.
+     - ``stall`` (every core at exactly 26 in three mixes) and
+       ``stall.single_pairs_past_bound`` on the RTL and on the ECO's final
+       netlist (gate-level runs of ``pba_eco1``); the clock-tree exceptions
+       of the ECO's frozen table; ``make clock-gating`` on the ECO
+   * - Taking ``rsp_valid`` with a registered ``rsp_ready`` loses the
+       decrement of a lone response and counts one too many when a response
+       arrives as the core stalls. The combinational fallback put an adder
+       behind ``rsp_ready``, against the one gate of the Ports section.
+     - serious
+     - The handshake itself is registered (``rsp_taken``), from the start.
+     - ``stall.stall_on_offer_to_bound``; the stall run's bound
+   * - Repair only on the new paths, before routing. The router on a routed
+       database also moves wires of nearby nets, so routed parasitics and
+       hold or port-skew changes on untouched paths would go unrepaired, at
+       0 ps of routed setup margin at 1 GHz.
+     - moderate
+     - After routing, every path is timed at both grades, repaired where it
+       misses with the start cells locked, and routed again. The frozen
+       goals come from a trial run of the stage.
+     - the ECO stage's timing of both grades (run eco-01); ``pba_eco1`` and
+       ``pba_1000_eco1`` slack checks
+   * - ``pba`` and ``pba_1000`` stay open on the stall row for good. Moving
+       the stall check into the ECO's patch would let the frozen bench pass.
+     - moderate, not taken
+     - Not taken: that would take a failing test out of the bench to make a
+       configuration pass, and the frozen database does have the fault. Both
+       stay open on that row, and the release is signed off on the ECO's
+       configurations.
+     - the README's verdict lines of all four configurations

@@ -552,6 +552,103 @@ The synthesized netlist equals this RTL, and each changed unit is proven
 equal to its release 1.1 version for every parameter value that the block
 places (``make equiv-previous``). No register moved.
 
+ECO 1: the stalled-core bound
+-----------------------------
+
+The interface note (Order and timing) allows a core whose response channel is
+stalled at most 26 requests accepted and not answered. In release 1.2 the
+core port's ``req_ready`` looks only at the two-word skid buffer, and with
+the output buffer held full by the stall, ALLOCs collect in the four-place
+ALLOC queue behind it. A core that mixes ALLOCs and DELTAs then reaches 29:
+2 in the output buffer, 4 finished-delta slots, 16 delta-buffer entries, 1
+push register, 4 ALLOC queue places and 2 skid words (run bench-01). We keep
+the bound and change the block after sign-off, as a functional ECO on the
+routed release 1.2 layout.
+
+The change
+~~~~~~~~~~
+
+Each core port gets ``open_count``, a five-bit count of its open requests.
+It rises by one for each request accepted at the pins, seen one cycle later
+through the pin registers (``in_valid`` and ``in_ready``), and falls by one
+for each response taken, seen one cycle later through ``rsp_taken``, which
+registers ``rsp_valid`` and ``rsp_ready`` of the same edge. Every request
+gets exactly one response, so the count is never below the true figure, and
+``rsp_ready`` stays one gate deep. ``ready_q`` keeps its skid condition and
+also loads low when the next count plus the request that a high ready may
+still bring in would leave no room for one more:
+
+.. code-block:: verilog
+
+   ready_q <= init_q & (skid condition) & ((open_next + ready_q) < 26);
+
+Both new registers load every cycle and are cleared by the ``gclk`` reset.
+They hang on the ungated leaf that clocks ``ready_q``. Behind the output
+buffer's gate, shut while the channel is stalled, the count would stop and the
+port would reach 29 again, and behind a gate that opens on a request a lone
+response would lose its decrement. With ``rsp_ready`` high the count stays at
+15 or below in the workload, so the grant and merge rates are those of release
+1.2 (8.82 and 2.00).
+
+How it is built and applied
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen design (``rtl/``, the constraints and the flow's stage scripts)
+builds release 1.2 as before, and ``make check-frozen`` compares its
+synthesized and final netlists, DEF and GDS with the digests of a clean build
+of the release commit. ECO 1 is built beside it, in ``build/eco``:
+
+1. ``eco/pba_core_port.patch`` and ``eco/bench.patch`` are applied to a copy
+   of ``rtl/`` and ``tb/`` (``make eco-source``), with a design file that
+   names the copy.
+2. The copy is synthesized with the release's script and settings. That
+   netlist is the ECO's reference: the ECO configurations' synthesized netlist
+   and the source of the new registers' names.
+3. ``scripts/eco_cones.py`` takes from the reference the registers that the
+   frozen netlist lacks (the five count bits and ``rsp_taken`` of each port)
+   and the registers named as changed (``ready_q``), with the fan-in cone of
+   each D pin down to the outputs of old registers and input ports. A chain of
+   buffers and inverters right behind an old register is not copied.
+4. The ECO stage (``flow/eco1.tcl``) starts from the routed, filled release
+   1.2 database. It finds each port's ``ready_q`` by name and the boundary
+   nets in the old registers' buffer trees, nearest the port and of the right
+   polarity, adds the cones' gates and the new flops as scan flops of the same
+   drive, reconnects each ``ready_q`` D pin to its new cone, and removes the
+   gates of the old cones that drive nothing. The new flops follow their
+   port's ``ready_q`` in its scan chain, on its clock leaf, and take scan
+   enable from the nearest enable net with room under its fanout of 24.
+5. Every start cell is locked while the new cells are legalized into free
+   sites next to the port, and the nets of new, removed and rewired pins are
+   routed again incrementally. The routed ECO is extracted and timed at both
+   grades. Setup and hold are repaired where they miss, with every start cell
+   locked and kept at its size, and the touched nets are routed again.
+6. The frozen flow's fill and final stages finish the database, and the GDS,
+   the final report, the hand-off views and the own checks are made on the
+   ECO's folder with the frozen flow's rules. The frozen checkpoints up to
+   routing are copied there, since the ECO changes nothing before routing.
+
+Each step saves a checkpoint (``eco1_1_edit``, ``eco1_2_route``,
+``eco1_3_repair``, ``5_eco``), the stage runs on eight threads, and
+``build/eco/flow/reports/eco1_cells.txt`` lists what was added and removed.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+``pba_eco1`` (850 MHz) and ``pba_1000_eco1`` (1 GHz) name the patched copy's
+design file and reference netlist and time the one ECO layout at 1,176 and
+1,000 ps. Their ``[frozen]`` table takes the routed release 1.2 layout as its
+start and keeps the ports, pins, pin order, outline, placement and clock tree.
+The exceptions are the 48 new flops, which join the clock tree, and the 27
+gates of the old ``ready_q`` cones that the ECO removes. Goals bound the cells
+added, removed, moved and resized and the nets routed again, from the trial
+run of the ECO stage. The off-by-one compare (``< 27``) is planted as a fault
+in a copy of the patch and must fail the bench.
+
+``pba`` and ``pba_1000`` keep judging the frozen database with the present
+bench. Their stall run fails, so they stay open on the rows of
+``tb/pending``: the stall run in the bench and at gate level, and the coverage
+and mutants that the sign-off command measures only when every run passes.
+
 Flow
 ----
 
@@ -758,8 +855,37 @@ ALLOCs alone 8. In the mixes each core splits its 30 requests at its own
 point. Core 5, sending 22 DELTAs and then 8 ALLOCs, has 27 in cycle 2,808 of
 the stall run and 28 at most, and core 6 with 24 DELTAs and 6 ALLOCs reaches
 29. DELTAs behind 4 to 6 ALLOCs reach 27 to 29 (cores 3 to 5). The check stays
-in the stall run, after every other check, and fails it. The miss is listed
-with the bench's pending items.
+in the stall run, after every other check, and fails it on the frozen design.
+The miss is listed with the bench's pending items.
+
+ECO 1's bench (``eco/bench.patch``, applied only to the patched copy) adds
+seven counts, so 98 in all, and each was seen to fail its run when cut. In
+the three new mixes every core must reach exactly 26 open requests and never
+more. The check above 26 still covers every stalled core, and in the two mixes
+above some cores send fewer than 26 requests or one kind only and stop below
+it.
+
+============================ ================== ========= ==================================== ============================================
+Case                         Section            Run       Count                                Outcome and check
+============================ ================== ========= ==================================== ============================================
+ALLOCs behind DELTAs         Order and timing   stall     ``allocs_behind_deltas_to_bound``    20 to 24 DELTAs, then ALLOCs, stalled:
+                                                                                               every core holds exactly 26, never 27
+DELTAs behind ALLOCs         Order and timing   stall     ``deltas_behind_allocs_to_bound``    3 to 6 ALLOCs, then DELTAs: the same
+stall on an offered response Order and timing   stall     ``stall_on_offer_to_bound``          rsp_ready falls in the cycle the first
+                                                                                               response is offered: every core stops at 26
+single pairs past 26         Order and timing   stall     ``single_pairs_past_bound`` (8)      30 requests, each answered before the next:
+                                                                                               req_ready high again within 20 cycles
+reset at the bound           Resets             greset    ``reset_at_bound`` (8)               grst_n while every core holds 26: req_ready
+                                                                                               low in every cycle of the reset
+first request after reset    Resets             greset    ``first_request_after_bound_reset``  an ALLOC offered from the first cycle
+                                                          (8)                                  after the reset: taken when ready, OK
+back to the bound            Order and timing   greset    ``after_reset_to_bound``             the same stall again: exactly 26 on every
+                                                                                               core, so no count is left from before
+============================ ================== ========= ==================================== ============================================
+
+In the workload run the largest count of any core while its ``rsp_ready`` is
+high is 15 (``open_requests_most_ready``), and the grant and merge rates stay
+8.82 and 2.00.
 
 The greset run starts from a random power-up state (``+verilator+rand+reset+2
 +verilator+seed+3``). The other runs start from one fixed state, every flop
