@@ -65,8 +65,9 @@ endif
 # afresh there, so such a rule stops instead.
 ECO_VARS = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs \
     HANDOFF_DIR=$(ECO_DIR)/handoff SYNTH_DIR=$(ECO_DIR)/synth NETLIST=$(NETLIST) DESIGN_JSON=$(ECO_DESIGN) \
-    EQUIV_NAME=eco_6_final GATE_DIR=$(ECO_DIR)/gate IDLE_DIR=$(ECO_DIR)/idle \
-    CLOCK_GATING_REASONS=$(ECO_DIR)/clock_gating_reasons.txt
+    EQUIV_NAME=eco_6_final GATE_DIR=$(ECO_DIR)/gate IDLE_DIR='$(ECO_DIR)/idle/$$(GCLK_PERIOD)' \
+    CLOCK_GATING_REASONS=$(ECO_DIR)/clock_gating_reasons.txt \
+    CLOCK_CHECK_DEF=$(ECO_RESULTS)/6_final.def VT_CHECK_DEF=$(ECO_RESULTS)/6_final.def
 ECO_STAGES = 2_1_floorplan.odb 2_2_pdn.odb 2_3_scan.odb 3_place.odb 4_cts.odb 5_route.odb 5_route.rcx.spef
 ECO_COPIED = $(ECO_STAGES) 2_3_scan.def 3_place.def 3_place.v 4_cts.def 4_cts_tree.def 4_cts_tree.odb \
     reports/3_place_timing.rpt
@@ -93,5 +94,7 @@ $(ECO_DIR)/clock_gating_reasons.txt: scripts/clock_gating_reasons.txt eco/clock_
 	@mkdir -p $(@D)
 	cat $^ > $@
 
+# Idle power is measured at both grades.
 eco-checks: eco-views $(ECO_DIR)/clock_gating_reasons.txt
-	@status=0; for check in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; exit $$status
+	@status=0; for check in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$check || status=1; done; \
+	$(ECO_MAKE) idle-power GCLK_PERIOD=1176 || status=1; exit $$status
