@@ -179,7 +179,9 @@ OWN_CHECKS = check-frozen check-floorplan check-clock check-scan check-xprop che
     rc-check clock-gating gate-enables equiv-final equiv-previous
 SIGNOFF_CONFIGS = pba pba_1000
 ECO_SIGNOFF_CONFIGS = pba_eco1 pba_1000_eco1
-FROZEN_SIGNOFF_FLAGS ?= -j 12
+# The frozen configurations are recorded with the ECO's in a recording run, and
+# compared with that record otherwise, since they cannot pass a release run.
+FROZEN_SIGNOFF_FLAGS ?= $(filter --record,$(SIGNOFF_FLAGS)) -j 12
 SIGNOFF_FLAGS ?= --record -j 12
 
 signoff:
