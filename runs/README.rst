@@ -7,9 +7,11 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
 
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes by default. It holds the figures of the latest
-recorded run, signoff-06, one set for each configuration (``pba`` and
-``pba_1000``), against which a release run (``--release``, which the command
-takes only without ``--record``) compares its own.
+recorded runs, one set for each configuration: ``pba_eco1`` and
+``pba_1000_eco1`` from run eco-01, and ``pba`` and ``pba_1000`` from run
+eco-01 where that run recorded them again with the present bench, else from
+signoff-06. A release run (``--release``, which the command takes only
+without ``--record``) compares its own figures with them.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +234,14 @@ takes only without ``--record``) compares its own.
      - not run
      - not run
      - as signoff-06
+   * - `eco-01 <eco-01.rst>`_
+     - frozen release 1.2 and ECO 1 built at ef7c987; sign-off of all four
+       configurations on that build with ``--record``
+     - ECO stage on the routed release 1.2 database, fill, GDS, hand-off
+       views, every own check on the ECO's layout
+     - +70.3 at 1 GHz (flow); +217.5 at 850 MHz (sign-off, SS)
+     - 0
+     - +5.2 (sign-off, FF), +5.2 in the flow
+     - 0
+     - 0
+     - 13,489.9 um2, 55.0%

@@ -5,109 +5,128 @@ pages of the parameter buffer to the eight binning cores, up to eight pages a
 cycle, and takes them back by reference counting, two deltas a cycle. It is one
 flat block on ASAP7 with twelve 256x64 SRAMs (eight free-list stacks and four
 reference-count banks) and about 71,000 standard cells. One layout serves two
-speed grades, sorted at test: 850 MHz (`pba`) and 1 GHz (`pba_1000`).
+speed grades, sorted at test: 850 MHz and 1 GHz.
 
 ![Floorplan of the routed block](doc/layout.png)
 
-The picture is the routed block of run signoff-06 (release 1.2, built from
-commit 0d392c4), drawn by `make doc/layout.png` (`flow/picture.tcl`) without
-signal wires and fill. Free-list banks FL0 to FL7 stand in the outer macro
-columns with their pins toward the cores, and reference banks RC0 to RC3 in
-the centre. The logic cells (grey) fill the core strips along the west and
-east edges and the south band. Port groups are labelled at their edges. The
-`gclk` tree is drawn in yellow to the leaf buffers and in green from there,
-and `eclk` in magenta. The branches behind the 850 clock gates are left out.
+The picture is the routed block after ECO 1 (run eco-01), drawn by
+`flow/picture.tcl` from the ECO's database without signal wires and fill; the
+458 cells that the ECO added are too small to show. Free-list banks FL0 to
+FL7 stand in the outer macro columns with their pins toward the cores, and
+reference banks RC0 to RC3 in the centre. The logic cells (grey) fill the
+core strips along the west and east edges and the south band. Port groups
+are labelled at their edges. The `gclk` tree is drawn in yellow to the leaf
+buffers and in green from there, and `eclk` in magenta. The branches behind
+the 850 clock gates are left out.
 
-**Release 1.2 is signed off.** Run signoff-06 built commit 0d392c4 from a
-clean checkout with `make signoff`. The sign-off command passed the 850 MHz
-configuration (`SIGNOFF PASS pba: 29 passed`), and every own check and every
-read-back of the hand-off views passed. The 1 GHz configuration's power check
-failed in that run, because its workload ran the bench at the bench's
-default of 1.176 ns. The run was stopped, commit 7e0ccc9 gives that workload
-1.0 ns, and the configuration was run again with `--record` on the same
-build (`SIGNOFF PASS pba_1000: 29 passed`). Commit e6d6485 holds the record
-of both alone. The sign-off command with `--release -j 12` on that build at
-that commit then passed both configurations (`SIGNOFF PASS pba_1000: 30
-passed` and `SIGNOFF PASS pba: 30 passed`, the lock and all 55 record items
-of each among them). Last, `make signoff SIGNOFF_FLAGS="--release -j 12"` on
-a clean clone of commit 8282196, with an empty build folder, rebuilt
-everything in 2 h 25 min and ended in `SIGNOFF PASS pba: 30 passed` and
-`SIGNOFF PASS pba_1000: 30 passed`, each with the lock and all 55 record
-items, and with all twelve own checks and the read-backs of all twelve
-hand-off views passing (run signoff-06, section "Clean release build").
+## Status
 
-**Release 1.3 is not cut.** The bench of run bench-01 drives every case
-where the interface note gives an outcome or a free order for requests that
-meet, and its stall run fails on the release 1.2 RTL. With its response
-channel stalled, a core that sends ALLOCs behind DELTAs, or DELTAs behind
-ALLOCs, has up to 29 requests accepted and not answered, where the interface
-note allows 26. The core port's `req_ready` looks only at its skid buffer,
-and the four-place ALLOC queue fills behind the stalled output buffer. Run
-bench-01 gives the cause and the smallest fix, which was tried on a copy of
-the RTL only. rtl/ is unchanged, the failing check stays in and is listed in
-`tb/pending`, and release 1.2 stands as signed off with its earlier bench.
+**Release 1.2 is signed off** (run signoff-06) and is now frozen: `rtl/`,
+`constraints/` and the flow's stage scripts are those of release 1.2, and
+`make check-frozen` finds that a build of them gives the synthesized and
+final netlists, DEF and GDS of a clean build of the release commit, digest
+for digest (the GDS with its dates zeroed).
+
+**Release 1.2 has a fault, which ECO 1 repairs.** The bench of run bench-01
+found that a core whose response channel is stalled can have 29 requests
+accepted and not answered, where the interface note allows 26. The core
+port's `req_ready` looked only at its skid buffer, and the ALLOC queue filled
+behind the stalled output buffer. ECO 1 adds a five-bit count of open
+requests to each core port and drops `req_ready` before it can pass 26. It is
+applied as a functional ECO on the routed release 1.2 layout: the change is a
+patch in `eco/`, applied to a copy of the RTL in the build folder, and
+`flow/eco1.tcl` adds 48 flops and 410 gates and buffers to the routed
+database and removes 27, with no start cell moved (plan, section "ECO 1: the
+stalled-core bound"; run eco-01).
+
+**Release 1.3 is not yet released.** Every sign-off check passes on the ECO's
+layout, but the release steps have not been run (see Open). The verdicts of
+the four configurations, each on the build of run eco-01:
+
+| Configuration | Judges | Verdict |
+|---|---|---|
+| `pba_eco1` | the ECO's layout at 850 MHz, with the patched bench | `SIGNOFF PASS pba_eco1: 31 passed` (with `--record`) |
+| `pba_1000_eco1` | the ECO's layout at 1 GHz, with the patched bench | `SIGNOFF PASS pba_1000_eco1: 31 passed` (with `--record`) |
+| `pba` | the frozen release 1.2 layout at 850 MHz, with the present bench | see run eco-01 |
+| `pba_1000` | the frozen release 1.2 layout at 1 GHz, with the present bench | see run eco-01 |
+
+`pba` and `pba_1000` stay open for good on the rows of `tb/pending`: the
+stall run fails on the frozen design in the bench and in the gate-level runs,
+and the sign-off command measures coverage and mutants only when every run
+passes. The failing test is kept in the bench. Moving it into the ECO's patch
+would let the frozen configurations pass on a design that has the fault.
 
 ## Targets and results
 
-All release 1.2 figures come from run signoff-06, a `make signoff` from a
-clean checkout of commit 0d392c4, unless the row names another run. The
-layout is closed at 1,000 ps and both grades are timed on it. Setup is at SS
-with 5% OCV, hold at FF. "Flow" marks the flow's own timing, "sign-off" the
-sign-off command's. The last column is release 1.1 (run signoff-05, commit
-5172d3b) at 850 MHz.
+The ECO's figures come from run eco-01 (the build of commit ef7c987), and
+those of release 1.2 from run signoff-06, unless a row names another run.
+The layout is closed at 1,000 ps and both grades are timed on it. Setup is
+at SS with 5% OCV, hold at FF. "Flow" marks the flow's own timing,
+"sign-off" the sign-off command's.
 
-| Target | Specification | 1 GHz, release 1.2 | 850 MHz, release 1.2 | Release 1.1, 850 MHz |
-|---|---|---|---|---|
-| gclk period, uncertainty, OCV | 1,000 or 1,176 ps; 35 ps setup, 8 ps hold; 5% | met (sdc check) | met | met |
-| gclk setup after placement | 94 ps margin | +136.8 ps (flow) | +236.6 ps (flow) | +135.3 ps |
-| gclk setup after the clock tree | 47 ps margin | +69.4 ps (flow) | +216.0 ps (flow) | +75.4 ps |
-| gclk setup after routing | 0 ps | +75.4 ps (flow), +81.9 ps (sign-off, func) | +217.4 ps (flow), +218.3 ps (sign-off, func) | +165.7, +165.8 ps |
-| hold | 0 ps at FF | +5.2 ps (flow), +5.2 ps (sign-off) | +5.2 ps (sign-off) | +4.6, +5.4 ps |
-| Shift mode, 100 MHz | met | +218.3 ps setup at SS, +5.2 ps hold at FF (sign-off) | +218.3 ps setup at SS, +5.2 ps hold at FF (sign-off) | +221.9, +5.4 ps |
-| gclk insertion delay | at most 350 ps to every flop and SRAM clock pin | 286.0 ps at SS, 183.8 ps at FF (one tree for both grades) | same | 291.2, 186.2 ps |
-| gclk skew | at most 80 ps, SRAMs included | 62.5 ps at SS, 43.7 ps at FF | same | 69.3, 49.2 ps |
-| SRAM clock lead | 20 to 40 ps before their flops, 3 ps inside | 25.5 to 33.7 ps at SS, 14.2 to 20.8 ps at FF | same | 27.0 to 32.1 ps at SS |
-| Port registers from the mean arrival | within 30 ps (plan) | -20.7 ps at SS, -15.2 ps at FF; port skew 20.7 ps of 50 (sign-off) | port skew 20.7 ps of 58.8 (sign-off) | -17.1, +11.8 ps |
-| Clock gate enables | the stage margins | +204.0, +95.3 and +154.4 ps after placement, tree and routing (`make gate-enables`) | 176 ps more on every enable, the period's difference | +306.5, +170.5, +225.1 ps |
-| Core ports, command stream, event port | 500/530, 410, 1,000 ps outside | met, worst output setup +221.1 ps at SS (sign-off) | met, worst output setup +397.1 ps at SS | met |
-| Global route overflow, router violations | none | 0 and 0 | same layout | 0 and 0 |
-| DRC, LVS | clean | pass, 0 shorts, 0 of 81,030 nets open (sign-off; see below for what the deck does not judge) | same layout, pass | pass |
-| Static IR drop | 2% per rail; 3.53 mW per SRAM at 1 GHz, 3 mW at 850 MHz | 1.24% on VDD, 1.57% on VSS | 1.06% on VDD, 1.34% on VSS | 1.03%, 1.30% |
-| Utilization | 52% | 51.65% at the floorplan, 54.9% routed | same layout | 52.26%, 55.4% |
-| Outline | about 3:2 height to width, die at most 41,117.1 um2 (frozen) | core 163.728 x 245.700 um (1.501), die 165.888 x 247.860 um, unchanged; the built abstract equals `views/pba.lef` | same layout | same |
-| Edges and layers | cores west and east, command and events south, signals M1 to M7 | met (floorplan check) | same layout | met |
-| SLVT share | at most 28% of cells | 2.4% of 78,628 cells (3.1% after synthesis, 2.9% at placement) | same layout | 2.4% of 79,665 |
-| Cells | about 50,000 planned, corrected to about 70,000 | 70,669 after synthesis (70,622 by the sign-off count), 78,628 routed, of them 1,168 hold cells | same layout | 71,735, 79,665, 1,397 hold cells |
-| RC correlation after global routing | 90% of the 1,000 worst endpoints within 25 ps, wire C within 5% | 97.9%, +0.4% at 1,000 ps (no refit) | not taken at 1,176 ps | 96.7%, -0.4% |
-| Clock gating | throughout; every group of four or more flops on one enable gated | 79.2% of 19,307 flops behind 850 gates; 1,504 gated flops keep a hold mux, against 4,579 | same | 79.2% behind 850 |
-| Power, workload at TT | no target; outside the SRAMs must not rise | 96.4 mW: clock 7.5, sequential 8.8, combinational 3.8, SRAMs 76.3 mW | 82.3 mW: clock 6.4, sequential 7.5, combinational 3.2, SRAMs 65.1 mW | 82.8 mW: 6.5, 7.5, 3.6, 65.2 |
-| Power, idle at TT (`make idle-power`) | measured | 45.0 mW: clock 6.0, sequential 5.1, combinational 0.1, SRAM models 33.9 mW | 38.5 mW: 5.1, 4.3, 0.1, 29.0 | 38.6 mW: 5.2, 4.3, 0.1, 29.0 |
-| Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,286 flops, stitched by clock leaf, shift 22,885 bits clean | same | same |
-| Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 | same | same |
-| Grant rate | 8.0 a cycle | 8.82 (bench workload) | 8.82 | 8.82 |
-| Merge rate | 2.0 a cycle | 2.00 (bench workload) | 2.00 | 2.00 |
-| Refill latency | 7 cycles | ALLOC streams answered at most 6 cycles apart at refill level 4 | same | same |
-| Coverage, mutants | 90% of lines and branches, the command's bars (85% and 70%) | 99.79% of lines, 99.74% of branches; 27 of 30 and 17 of 20 mutants caught | same RTL | 99.80%, 94.61%; 26 of 30, 16 of 20 |
-
-With the bench of run bench-01, coverage is unchanged (99.79% of lines,
-99.74% of branches) and the default draw catches 29 of 30 and 18 of 20
-mutants. Both were measured on a copy of that bench in which the failing
-stall check prints its line instead of failing, since the sign-off command
-measures neither while a run fails.
+| Target | Specification | 1 GHz, ECO 1 | 850 MHz, ECO 1 | 1 GHz, release 1.2 | 850 MHz, release 1.2 |
+|---|---|---|---|---|---|
+| Stalled core | at most 26 requests accepted and not answered | exactly 26 on every core in the three bound mixes | same RTL | 29 | 29 |
+| gclk period, uncertainty, OCV | 1,000 or 1,176 ps; 35 ps setup, 8 ps hold; 5% | met (sdc check) | met | met | met |
+| gclk setup after placement and the tree | 94 and 47 ps margins | +136.8, +69.4 ps (flow; the ECO keeps them) | +236.6, +216.0 ps | same | same |
+| gclk setup after routing | 0 ps | +70.3 ps (flow), +76.0 ps (sign-off) | +217.5 ps (flow), +217.5 ps (sign-off) | +75.4, +81.9 ps | +217.4, +218.3 ps |
+| hold | 0 ps at FF | +5.2 ps (flow), +5.2 ps (sign-off) | +5.2 ps (sign-off) | +5.2 ps | +5.2 ps |
+| Worst core-port input and output, setup | 500 and 530 ps outside | +169.5 and +156.7 ps (flow) | +345.5 and +332.7 ps (flow) | +197.6, +185.1 ps | +373.6, +361.1 ps |
+| gclk insertion delay | at most 350 ps to every flop and SRAM clock pin | 286.0 ps at SS, 183.8 ps at FF over 19,341 pins | same tree | 286.0, 183.8 ps | same |
+| gclk skew | at most 80 ps, SRAMs included | 62.5 ps at SS, 43.7 ps at FF | same | 62.5, 43.7 ps | same |
+| SRAM clock lead | 20 to 40 ps before their flops, 3 ps inside | 25.6 to 33.7 ps at SS | same | 25.5 to 33.7 ps | same |
+| Port registers from the mean arrival | within 30 ps (plan) | 972 within -20.6 ps at SS, -15.2 ps at FF; `rsp_taken` among them | port skew 20.6 ps of 58.8 (sign-off) | 964 within -20.7, -15.2 ps | same |
+| Clock gate enables | the stage margins | met at every checkpoint (`make gate-enables`) | met | +204.0, +95.3, +154.4 ps | met |
+| Global route overflow, router violations | none | 0 and 0 | same layout | 0 and 0 | same |
+| DRC, LVS | clean | pass, 0 shorts, 0 of 81,517 nets open (sign-off; see below for what the deck does not judge) | pass, 0 shorts, 0 of 81,517 nets open (sign-off) | pass | pass |
+| Static IR drop | 2% per rail; 3.53 mW per SRAM at 1 GHz, 3 mW at 850 MHz | 1.24% on VDD, 1.57% on VSS | 1.06% on VDD, 1.34% on VSS | 1.24%, 1.57% | 1.06%, 1.34% |
+| Utilization, outline | 52%; die at most 41,117.1 um2 (frozen) | 55.0% routed; outline, pins and abstract unchanged (frozen check; the built abstract equals `views/pba.lef`) | same layout | 54.9% | same |
+| SLVT share | at most 28% of cells | 2.42% of 79,059 cells | same layout | 2.40% of 78,628 | same |
+| Cells | about 70,000 (corrected plan) | 70,828 after synthesis of the patched RTL, 79,059 routed, of them 1,171 hold cells | same layout | 70,669, 78,628, 1,168 | same |
+| ECO size | frozen goals | 458 cells added (48 scan flops, 407 gates, 3 hold buffers), 27 removed, 0 moved or resized, 841 nets routed again | same | - | - |
+| Clock gating | throughout; every group of four or more flops on one enable gated | 79.0% of gclk flops behind 849 gates; the count is ungated by design, with its reason | same | 79.2% of all flops behind 850 | same |
+| Power, workload at TT | no target; outside the SRAMs must not rise | 96.58 mW: clock 7.54, sequential 8.87, combinational 3.84, SRAMs 76.33 mW | 82.37 mW: clock 6.42, sequential 7.55, combinational 3.28, SRAMs 65.12 mW | 96.4 mW | 82.3 mW |
+| Power, idle at TT (`make idle-power`) | measured | 45.07 mW | 38.58 mW | 45.0 mW | 38.5 mW |
+| Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,303 flops, shift 23,381 bits clean | same | 26 to 1,286, 22,885 bits | same |
+| Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 | same | same | same |
+| Grant and merge rate | 8.0 and 2.0 a cycle | 8.82 and 2.00; at most 15 open requests on a core whose `rsp_ready` is high | same RTL | 8.82, 2.00 | same |
+| Coverage, mutants | 90% of lines and branches, the command's bars (85% and 70%) | 99.79% of lines, 99.74% of branches; 29 of 30 and 18 of 20 caught | same RTL | not measured by the command (a run fails); 99.79%, 99.74%, 29 and 18 on a review copy (run bench-01) | same |
+| Equivalence | final netlist equal to the RTL | proven against the patched RTL (`make equiv-final` and sign-off's equiv and rtl) | same | proven | same |
 
 The idle figures are the project's own (`make idle-power`): the final netlist
 runs idle for 2,000 cycles after init with both clocks running at the grade's
-period, and its activity is read at TT with the sign-off run's extraction.
-They leave out the power for each SRAM that sign-off adds on the workload
-(`runs/power-01.rst`).
+period, and its activity is read at TT with the extraction of the final
+layout. They leave out the power for each SRAM that sign-off adds on the
+workload (`runs/power-01.rst`).
 
 ## Releases
 
 | Release | Commit | Built from | Run | What it holds |
 |---|---|---|---|---|
+| 1.3 (ECO 1) | not yet released: the recording `make signoff`, the record commit, the release runs and the clean release build are open | ef7c987 (trial build) | eco-01 | the stalled-core bound repaired by a functional ECO on the routed release 1.2 layout: an open-request count in each core port, 458 cells added and 27 removed, 1,171 hold cells, 82.37 mW at 850 MHz on the workload |
 | 1.2 | e6d6485 (record); clean release build of 8282196 passed | 0d392c4 | signoff-06 | the 1 GHz grade on the same layout (`pba_1000`), no hold mux behind a gate that opens only on the load (1,504 gated flops keep one, against 4,579), the low-water sum in carry-save rows, 1,168 hold cells, 82.3 mW at 850 MHz and 96.4 mW at 1 GHz on the workload |
 | 1.1 | 5172d3b | 2ed7b70 | signoff-05 | clock gating throughout (79.2% of flops), the output buffers loaded only when a word is sent, the ECO's hold round limited to ends that miss, 1,397 hold cells, 82.8 mW on the workload |
 | 1.0 | 4757ae8 | 7f54413 | signoff-04 | the first signed-off block: 50.4% of flops gated, 1,695 hold cells, 88.7 mW on the workload |
+
+Release 1.3 is release 1.2 with ECO 1 applied. The frozen design builds
+release 1.2 unchanged, `eco/pba_core_port.patch` and `eco/bench.patch`
+change a copy of the RTL and bench in `build/eco/src`, synthesis of that copy
+gives the ECO's reference netlist, and `flow/eco1.tcl` copies the new and
+changed registers' cones from it into the routed release 1.2 database. The
+ECO configurations `pba_eco1` and `pba_1000_eco1` judge the result, with a
+frozen table whose start is the routed release 1.2 layout. Only
+`core[*].u_port` changes: `open_count` and `rsp_taken` are new, and
+`ready_q` loads from a new cone. The outline, pins, abstract and clock tree
+(but for the 48 new sinks) are unchanged, and so is every other register.
+`make signoff` builds the frozen design, judges `pba` and `pba_1000`, applies
+ECO 1, runs the own checks on both layouts, and judges the ECO
+configurations. For release 1.3 it is run as
+
+    make signoff                                   # records all four configurations
+    make signoff SIGNOFF_FLAGS="--release -j 12"   # the release, after the record's commit
+
+and passes when the ECO configurations end in SIGNOFF PASS and the frozen ones
+are open on the rows of `tb/pending` only.
 
 Between releases 1.1 and 1.2 the RTL changed once (commit 29a7c42). 32
 gated register groups whose load condition inside the gated block equals
@@ -156,7 +175,8 @@ and its enables' timing, the equivalence of the final netlist with the RTL,
 and the equivalence of the changed units with release 1.1.
 
 The hand-off views are written by `make handoff` into `build/handoff/`, and
-`make signoff` writes them too. Each is read back by an open tool before the
+those of the ECO's layout, which release 1.3 hands off, by `make eco1` into
+`build/eco/handoff/`. `make signoff` writes both. Each is read back by an open tool before the
 target passes.
 
 | File | Holds |
@@ -189,7 +209,7 @@ Not judged in full:
 - The hand-off SDC holds one corner for each bound (SS for setup, FF for
   hold), and the timing views have an ideal clock edge at the clock ports.
 
-## Status
+## Closed and open
 
 Closed:
 - the specification (`doc/plan.rst`, with the 1 GHz grade's section, and
@@ -217,13 +237,26 @@ Closed:
 - the 1 GHz grade: the paths of release 1.1 at 1,000 ps by class (speed-01),
   the RTL changes and their equivalence with release 1.1 (speed-02), and the
   sign-off of both grades on one build with its record, its release runs
-  and a clean release build of commit 8282196 (signoff-06).
+  and a clean release build of commit 8282196 (signoff-06);
+- ECO 1 (run eco-01): the frozen design rebuilt equal to release 1.2 by
+  digest, the RTL change and the bench change as patches, the ECO stage on the
+  routed release 1.2 database, every own check on the ECO's layout, and
+  `pba_eco1` passing every sign-off check on the trial build;
+- `make bench` builds the bench in under a minute, where it took about 25.
+  The bench's one long generated function is compiled without optimisation,
+  as the sign-off command does, since the size optimisation took over ten
+  minutes on it.
 
 Open:
-- The stalled-core bound: the stall run fails on the release 1.2 RTL with 29
-  requests open where the interface note allows 26 (above, and run
-  bench-01). Coverage and mutants are therefore listed as open for the
-  sign-off command too, which judges neither while a run fails.
+- The release of 1.3: `make signoff` from a clean checkout with the record of
+  all four configurations, the record's commit, the sign-off command with
+  `--release` on that build for `pba_eco1` and `pba_1000_eco1`, and a clean
+  `make signoff SIGNOFF_FLAGS="--release -j 12"`. None has been run. The
+  figures above are from the trial build of run eco-01, whose record is
+  committed.
+- `pba` and `pba_1000` stay open on the rows of `tb/pending` (the stall run
+  in the bench and at gate level, coverage and mutants), as they judge the
+  frozen release 1.2 design, which has the fault.
 - Surviving mutants of the default draw with the bench of bench-01: 21 and
   106 change nothing that a port can show, and 99 changes only an order that
   the note leaves free. Each stands in `tb/pending` with its reason. The
@@ -265,9 +298,22 @@ Weaknesses that no target catches:
   simulator's ordering of clock events (`tools/README.rst`).
 - The idle power is the project's own measurement from one random start,
   without glitches, and the SRAMs' idle power is their model's alone.
-- `make bench` builds the bench of run bench-01 in about 25 minutes, since
-  the compiler takes that long over one very long generated function at its
-  size optimisation. The sign-off command builds the same bench in about two.
+- The ECO's stall run reaches exactly 26 with a mutant that leaves the
+  request in flight out of the compare, because no core there offers a
+  request in the cycle after `req_ready` would have fallen. The greset run
+  catches that mutant (run eco-01).
+- The ECO copies the reference's cone of each `ready_q` whole, so about 40
+  gates a port repeat logic that the layout already holds, and the new loads
+  on `rsp_valid` and `rsp_ready` of core 0 cost about 28 ps of port slack
+  (+156.7 ps left at 1 GHz). Copying only the count's compare would have
+  added fewer cells, but the reference netlist holds no net for it alone.
+- The frozen table excepts the 27 removed gates by the names that the frozen
+  synthesis gives them, which stay fixed while the frozen design does.
+- The ECO's own checks read the frozen placement and tree checkpoints where
+  they judge stages before routing (floorplan, placement and tree margins),
+  since the ECO starts after routing.
+- CI judges the ECO's function group without its gate-level runs, which need
+  the routed ECO; `make signoff` runs them.
 
 ## Building
 
@@ -279,7 +325,7 @@ synthesis, layout, simulation and equivalence tools listed in
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: specification lock, design, bench and mutants, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan check, and the scan and four-state checks of the placed netlist |
+| `bash .ci/run` | the test command: specification lock, design, bench and mutants of the frozen design and of ECO 1's patched copy, the flow through placement, equivalence of the placed netlist, the early sign-off runs of both grades, the floorplan check, and the scan and four-state checks of the placed netlist |
 | `make bench` | every bench run in Verilator |
 | `make bench-four-state` | every bench run in the four-state simulator |
 | `make bench-cuts` | every bench run once for each of its counted cases with that case's stimulus cut; each must fail on it |
@@ -299,7 +345,10 @@ synthesis, layout, simulation and equivalence tools listed in
 | `make hold-paths`, `make hold-margin` | hold at FF sorted by path kind before and after the tree stage's repair, and the hold margin's measurement from the tree estimate to sign-off |
 | `make handoff` | the hand-off views in `build/handoff/`, each read back by an open tool |
 | `make handoff-faults` | the read-backs again on damaged views, each of which must fail |
-| `make signoff` | everything again from a clean tree, the hand-off views, then the sign-off command for `pba` and for `pba_1000` (recorded in `runs/signoff.csv`) and the project's twelve own checks |
+| `make signoff` | everything again from a clean tree: the frozen design with its hand-off views, the sign-off command for `pba` and `pba_1000`, the project's thirteen own checks, then ECO 1 with its views and own checks (`make eco-checks`) and the sign-off command for `pba_eco1` and `pba_1000_eco1`; all recorded in `runs/signoff.csv` unless `SIGNOFF_FLAGS` says `--release` |
+| `make check-frozen` | the frozen build's synthesized and final netlists, DEF and GDS against the digests of release 1.2 (`runs/frozen-1.2.sha256`) |
+| `make eco-source`, `make eco-synth` | the patched copy of the RTL and bench in `build/eco/src`, and its synthesis, the ECO's reference netlist |
+| `make eco1`, `make eco-checks` | the ECO stage on the routed release 1.2 database, fill, GDS and hand-off views in `build/eco`, and the own checks on the ECO's layout |
 | `make clock-gating` | the share of flops behind a clock gate in the final netlist (at least 70%), by unit, and a written reason for every ungated group that holds its value |
 | `make gate-enables` | setup into every clock gate's enable after placement, after the tree and on the final extraction, against the stage margins |
 | `make equiv-place`, `make equiv-final` | equivalence of the placed or the final netlist with the RTL |
