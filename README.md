@@ -47,8 +47,8 @@ the four configurations, each on the build of run eco-01:
 |---|---|---|
 | `pba_eco1` | the ECO's layout at 850 MHz, with the patched bench | `SIGNOFF PASS pba_eco1: 31 passed` (with `--record`) |
 | `pba_1000_eco1` | the ECO's layout at 1 GHz, with the patched bench | `SIGNOFF PASS pba_1000_eco1: 31 passed` (with `--record`) |
-| `pba` | the frozen release 1.2 layout at 850 MHz, with the present bench | see run eco-01 |
-| `pba_1000` | the frozen release 1.2 layout at 1 GHz, with the present bench | see run eco-01 |
+| `pba` | the frozen release 1.2 layout at 850 MHz, with the present bench | `SIGNOFF OPEN pba (not signed off): 25 passed; open: bench, coverage, mutants, gatesim`, the rows of `tb/pending` only |
+| `pba_1000` | the frozen release 1.2 layout at 1 GHz, with the present bench | `SIGNOFF OPEN pba_1000 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim`, the rows of `tb/pending` only |
 
 `pba` and `pba_1000` stay open for good on the rows of `tb/pending`: the
 stall run fails on the frozen design in the bench and in the gate-level runs,
