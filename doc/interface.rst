@@ -66,11 +66,14 @@ A free page and a page with one reference are therefore alike, and a delta to
 a free page is applied as if its count were 1. A double release is not
 detected, except in one case: when freeing a page finds its owner bank already
 holding 1,024 free pages, the delta is answered ERROR and the count stays 0.
+A core sends RELEASE and DELTA only for pages that it holds a reference to.
+Otherwise a page can be granted twice, or with a count other than 1.
 
 Requests
 --------
 
-``coreN_req_data`` layout. Bits not listed are ignored.
+``coreN_req_data`` layout. Bits not listed, and fields that the opcode does
+not use, are ignored.
 
 ======== ========= =========================================================
 Bits     Field     Meaning
@@ -113,10 +116,11 @@ ALLOC
   When the cache is empty, the ALLOC waits. It is answered EMPTY, with no
   pages, only when the cache is empty, no refill for this core is in flight,
   and either refills are held by a partial render or every bank's registered
-  free count is zero, and then within 16 cycles. It never waits for the core's
-  later requests, for ``pr_ack``, or for the event port. The checks are made
-  in this order: ERROR, QUOTA, OK with pages, EMPTY. So QUOTA is answered
-  even when the cache is empty.
+  free count is zero, and then within 16 cycles of its acceptance or of the
+  first cycle in which all of these hold, whichever is later, if ``rsp_ready``
+  is high. It never waits for the core's later requests, for ``pr_ack``, or
+  for the event port. The checks are made in this order: ERROR, QUOTA, OK
+  with pages, EMPTY. So QUOTA is answered even when the cache is empty.
 
 RELEASE and DELTA
   The delta is applied to the page's count, and the response is sent after the
@@ -225,8 +229,10 @@ home bank (core)  2:0        core index
 
 Register numbers 4 to 15 are consumed and ignored. A configuration packet
 accepted in cycle t applies to every request accepted at a core port from cycle
-t+4 on, and to every refill decision from cycle t+4 on. Requests accepted in
-cycles t+1 to t+3 see the old or the new value, in a free order.
+t+4 on, and to every refill decision from cycle t+4 on. Requests accepted
+before cycle t+4 and answered after cycle t see the old or the new value. A
+threshold packet accepted in cycle t is compared from cycle t+2, so a round
+that it starts raises ``pr_req`` in cycle t+5.
 
 Low water and partial render
 ----------------------------
@@ -274,16 +280,17 @@ synchronously. A reset must be held for at least four cycles of its clock.
 ``gclk`` reset alone
   Every request in flight is dropped without a response. Every page becomes
   free with count 0, the caches, delta buffers and event queue are emptied,
-  the configuration registers take their reset values, ``pr_req`` falls and
-  ``cmd_out_valid`` and ``rsp_valid`` fall. The ``eclk`` side keeps offering an
-  event it holds until it is taken. After the reset ends, an init sequence
-  writes every bank. Until it ends, ``req_ready`` and ``cmd_in_ready`` are
-  low and ``pr_ack`` is ignored. Every ``req_ready`` and ``cmd_in_ready``
-  rises in the same cycle, at most 266 cycles after ``grst_n`` rises. Within
-  a few cycles after that, the allocator queues PR_DONE, which closes any
-  round that the reset cut short.
-  The binning cores must be reset with the allocator, since a reset voids
-  every reference.
+  the configuration registers take their reset values, the quota counters
+  restart at zero, command words not yet forwarded are dropped, ``pr_req``
+  falls and ``cmd_out_valid`` and ``rsp_valid`` fall. The ``eclk`` side keeps
+  offering an event it holds until it is taken. After the reset ends, an init
+  sequence writes every bank. Until it ends, ``req_ready`` and
+  ``cmd_in_ready`` are low and ``pr_ack`` is ignored. Every ``req_ready`` and
+  ``cmd_in_ready`` rises in the same cycle, at most 266 cycles after
+  ``grst_n`` rises. Within a few cycles after that, the allocator queues
+  PR_DONE, which closes any round that the reset cut short. Its overflow bit
+  is clear. The binning cores must be reset with the allocator, since a reset
+  voids every reference.
 
 ``eclk`` reset alone
   Only the ``eclk`` side is cleared: ``evt_valid`` falls and stays low during

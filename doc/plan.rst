@@ -4,7 +4,7 @@ PBA implementation plan
 The parameter-buffer allocator ``pba`` hands 4 KB pages of the tiler's
 parameter buffer to the GPU's eight binning cores and takes them back by
 reference counting. It is one flat block on ASAP7, with twelve
-``fakeram_256x64`` macros and about 50,000 standard cells. Almost everything
+``fakeram_256x64`` macros and about 70,000 standard cells. Almost everything
 runs on ``gclk`` at 850 MHz. The event port to the command processor runs on
 ``eclk`` at 400 MHz, asynchronous to ``gclk``. What the block does at its
 ports is specified in the PBA interface note. This note is the implementation
