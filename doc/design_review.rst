@@ -318,7 +318,10 @@ against the requirements and the rest of the plan, before the change was
 made, for every kind of fault. The count and its compare held in the cases
 worked through (grant and merge rates, reset, the first cycle after init,
 scan shift). The cases below held for the section as first written. The
-last was not taken, and its row says why.
+last was not taken, and its row says why. The review missed that a stalled
+core could hold a delta outside the delta buffer and so keep a low-water
+round open (run eco-02). The section was rewritten for that fault, and the
+rewritten section has not been reviewed again.
 
 .. list-table::
    :header-rows: 1
@@ -334,19 +337,22 @@ last was not taken, and its row says why.
        again. Behind a gate that opens on an accepted request, a response
        taken alone loses its decrement, and after 26 of them the core hangs.
      - serious
-     - The count and ``rsp_taken`` load every cycle from the ungated leaf of
-       ``ready_q``, and no gate is added.
-     - ``stall`` (every core at exactly 26 in three mixes) and
-       ``stall.single_pairs_past_bound`` on the RTL and on the ECO's final
-       netlist (gate-level runs of ``pba_eco1``); the clock-tree exceptions
-       of the ECO's frozen table; ``make clock-gating`` on the ECO
+     - The count (now ``deltas_held``) loads every cycle from the ungated
+       leaf of ``ready_q``, and no gate is added.
+     - ``stall`` (every core at exactly 22 with deltas alone and 6 with
+       ALLOCs alone) and ``stall.single_pairs_past_bound`` on the RTL and on
+       the ECO's final netlist (gate-level runs of ``pba_eco1``); the
+       clock-tree exceptions of the ECO's frozen table; ``make
+       clock-gating`` on the ECO
    * - Taking ``rsp_valid`` with a registered ``rsp_ready`` loses the
        decrement of a lone response and counts one too many when a response
        arrives as the core stalls. The combinational fallback put an adder
        behind ``rsp_ready``, against the one gate of the Ports section.
      - serious
-     - The handshake itself is registered (``rsp_taken``), from the start.
-     - ``stall.stall_on_offer_to_bound``; the stall run's bound
+     - The handshake was registered at first. The count now falls when a
+       response leaves the delta buffer, a handshake of two registers, and
+       no longer reads ``rsp_ready``.
+     - ``stall.stall_on_offer_to_bound``; the stall run's figures
    * - Repair only on the new paths, before routing. The router on a routed
        database also moves wires of nearby nets, so routed parasitics and
        hold or port-skew changes on untouched paths would go unrepaired, at

@@ -176,12 +176,13 @@ Order and timing
   two cycles.
 - A core stalling its response channel delays only its own requests: its
   delta buffer keeps each entry until its response has left the pool. The
-  core port counts the requests that it has accepted and not answered,
-  wherever they wait (the 16 delta-buffer entries, the four finished-delta
-  slots, the four-place ALLOC queue, the output buffer and the request
-  registers), and ``req_ready`` falls for that core alone before the count
-  can pass 26. A stalled core can have at most 26 requests accepted and not
-  answered.
+  core port lowers ``req_ready`` for that core alone before it could hold
+  more than four ALLOCs short of its output buffer (the size of its ALLOC
+  queue) or more than 16 RELEASEs and DELTAs whose delta-buffer entries are
+  still in use, so every RELEASE and DELTA that it accepts enters the delta
+  buffer whether or not the core takes responses. A stalled core that keeps
+  sending RELEASEs and DELTAs alone reaches 22 requests accepted and not
+  answered, one that sends ALLOCs alone reaches 6, and none has more than 26.
 
 Refills and steals
 ------------------

@@ -556,39 +556,59 @@ ECO 1: the stalled-core bound
 -----------------------------
 
 The interface note (Order and timing) allows a core whose response channel is
-stalled at most 26 requests accepted and not answered. In release 1.2 the
-core port's ``req_ready`` looks only at the two-word skid buffer, and with
-the output buffer held full by the stall, ALLOCs collect in the four-place
-ALLOC queue behind it. A core that mixes ALLOCs and DELTAs then reaches 29:
-2 in the output buffer, 4 finished-delta slots, 16 delta-buffer entries, 1
-push register, 4 ALLOC queue places and 2 skid words (run bench-01). We keep
-the bound and change the block after sign-off, as a functional ECO on the
-routed release 1.2 layout.
+stalled at most 26 requests accepted and not answered, and it lets such a
+core delay only its own requests. In release 1.2 the core port's
+``req_ready`` looks only at the two-word skid buffer. With the output buffer
+held full by the stall, ALLOCs collect in the four-place ALLOC queue and
+deltas in the delta buffer, so a core that mixes ALLOCs and DELTAs reaches 29
+(run bench-01). A delta accepted beyond what the delta buffer can take
+without a response being taken also waits outside it, and a low-water round,
+which waits until every delta accepted before the last acknowledgement has
+entered the buffer, then stays open for every core until the stalled core
+takes a response (run eco-02). We keep the bound and change the block after
+sign-off, as a functional ECO on the routed release 1.2 layout.
 
 The change
 ~~~~~~~~~~
 
-Each core port gets ``open_count``, a five-bit count of its open requests.
-It rises by one for each request accepted at the pins, seen one cycle later
-through the pin registers (``in_valid`` and ``in_ready``), and falls by one
-for each response taken, seen one cycle later through ``rsp_taken``, which
-registers ``rsp_valid`` and ``rsp_ready`` of the same edge. Every request
-gets exactly one response, so the count is never below the true figure, and
-``rsp_ready`` stays one gate deep. ``ready_q`` keeps its skid condition and
-also loads low when the next count plus the request that a high ready may
-still bring in would leave no room for one more:
+Each accepted request must reach a place of its own without a response being
+taken. A RELEASE or DELTA needs one of the delta buffer's 16 entries, which
+it keeps until its response moves to the four finished-delta slots. An ALLOC
+needs one of the ALLOC queue's four places, since an ALLOC that waits at the
+skid's head stops the deltas behind it. Each core port therefore limits what
+it holds short of those places:
+
+- ``deltas_held``, a new five-bit register, rises for each RELEASE or DELTA
+  accepted at the pins, seen one cycle later through the pin registers
+  (``in_valid``, ``in_ready`` and the opcode), and falls when a response
+  leaves the delta buffer (``delta_done_valid`` and ``delta_done_ready``,
+  both registers). It counts the deltas in the pin registers, the skid, the
+  push register and the delta buffer.
+- The ALLOCs held are those in the ALLOC queue (``alloc_count``), the skid
+  and the pin registers, summed from registers in the cycle. A pop leaves the
+  sum one cycle late, through the queue's count.
+
+``ready_q`` keeps its skid condition and also loads low unless each figure,
+with the request that a high ready may still bring in, leaves room for one
+more: at most 16 deltas and 4 ALLOCs are held. The sums come from registers
+alone, and the type of the request in the pin registers only picks which
+constant each sum is compared with, so the new logic adds little depth in
+front of ``ready_q``:
 
 .. code-block:: verilog
 
-   ready_q <= init_q & (skid condition) & ((open_next + ready_q) < 26);
+   ready_q <= init_q & (skid condition) & allocs_room & deltas_room;
 
-Both new registers load every cycle and are cleared by the ``gclk`` reset.
-They hang on the ungated leaf that clocks ``ready_q``. Behind the output
-buffer's gate, shut while the channel is stalled, the count would stop and the
-port would reach 29 again, and behind a gate that opens on a request a lone
-response would lose its decrement. With ``rsp_ready`` high the count stays at
-15 or below in the workload, so the grant and merge rates are those of release
-1.2 (8.82 and 2.00).
+With the output buffer's two words, the four finished-delta slots and the
+places above, a stalled core has at most 26 requests open (25 is reached in
+the bench's mixes, since one request in flight counts against both limits),
+22 when all are deltas and 6 when all are ALLOCs. The interface note gives
+these figures. ``deltas_held`` loads every cycle, is cleared by the ``gclk``
+reset and hangs on the ungated leaf that clocks ``ready_q``: a gate that opens
+on an accepted request would lose a delta leaving the buffer in another
+cycle, and the reverse. With ``rsp_ready`` high neither limit is reached in
+the workload, and the grant and merge rates and the hit latency stay those
+of release 1.2 (8.82 and 2.00 a cycle, 3 cycles).
 
 How it is built and applied
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -605,7 +625,7 @@ of the release commit. ECO 1 is built beside it, in ``build/eco``:
    netlist is the ECO's reference: the ECO configurations' synthesized netlist
    and the source of the new registers' names.
 3. ``scripts/eco_cones.py`` takes from the reference the registers that the
-   frozen netlist lacks (the five count bits and ``rsp_taken`` of each port)
+   frozen netlist lacks (the five bits of ``deltas_held`` in each port)
    and the registers named as changed (``ready_q``), with the fan-in cone of
    each D pin down to the outputs of old registers and input ports. A chain of
    buffers and inverters right behind an old register is not copied.
@@ -621,7 +641,10 @@ of the release commit. ECO 1 is built beside it, in ``build/eco``:
    sites next to the port, and the nets of new, removed and rewired pins are
    routed again incrementally. The routed ECO is extracted and timed at both
    grades. Setup and hold are repaired where they miss, with every start cell
-   locked and kept at its size, and the touched nets are routed again.
+   locked and kept at its size, and the touched nets are routed again. The
+   new gates come at the sizes that synthesis gave them, so setup is also
+   repaired up to 70 ps at 1 GHz, the routed margin that the frozen block
+   keeps, on the new cells and nets alone.
 6. The frozen flow's fill and final stages finish the database, and the GDS,
    the final report, the hand-off views and the own checks are made on the
    ECO's folder with the frozen flow's rules. The frozen checkpoints up to
@@ -638,11 +661,11 @@ Sign-off of the ECO
 design file and reference netlist and time the one ECO layout at 1,176 and
 1,000 ps. Their ``[frozen]`` table takes the routed release 1.2 layout as its
 start and keeps the ports, pins, pin order, outline, placement and clock tree.
-The exceptions are the 48 new flops, which join the clock tree, and the 27
+The exceptions are the 40 new flops, which join the clock tree, and the 27
 gates of the old ``ready_q`` cones that the ECO removes. Goals bound the cells
 added, removed, moved and resized and the nets routed again, from the trial
-run of the ECO stage. The off-by-one compare (``< 27``) is planted as a fault
-in a copy of the patch and must fail the bench.
+run of the ECO stage. Each limit one too high (17 deltas, 5 ALLOCs) is
+planted as a fault in a copy of the patch and must fail the bench.
 
 ``pba`` and ``pba_1000`` keep judging the frozen database with the present
 bench. Their stall run fails, so they stay open on the rows of
@@ -859,28 +882,47 @@ in the stall run, after every other check, and fails it on the frozen design.
 The miss is listed with the bench's pending items.
 
 ECO 1's bench (``eco/bench.patch``, applied only to the patched copy) adds
-seven counts, so 98 in all, and each was seen to fail its run when cut. In
-the three new mixes every core must reach exactly 26 open requests and never
-more. The check above 26 still covers every stalled core, and in the two mixes
-above some cores send fewer than 26 requests or one kind only and stop below
-it.
+twelve counts, so 103 in all, and each was seen to fail its run when cut. It
+also holds every stalled core at exactly 22 open requests with RELEASEs or
+DELTAs alone and at exactly 6 with ALLOCs alone (``most_deltas`` and
+``most_allocs``), and fails a run in which any core passes the figure of its
+mix (22, 6, or 26 when it mixes both). A round behind a stalled core must
+close within 56 cycles of the last acknowledgement: 32 for the core's 16
+deltas applied at one reference bank, one every two cycles, and 24 for the
+close itself. The note gives no time for the close, so that part comes from
+the mended RTL, which closes 17 cycles after the last acknowledgement
+(``close_lag_behind_stall_most``).
 
 ============================ ================== ========= ==================================== ============================================
 Case                         Section            Run       Count                                Outcome and check
 ============================ ================== ========= ==================================== ============================================
 ALLOCs behind DELTAs         Order and timing   stall     ``allocs_behind_deltas_to_bound``    20 to 24 DELTAs, then ALLOCs, stalled:
-                                                                                               every core holds exactly 26, never 27
+                                                                                               above 22 on some core, never above 26
 DELTAs behind ALLOCs         Order and timing   stall     ``deltas_behind_allocs_to_bound``    3 to 6 ALLOCs, then DELTAs: the same
 stall on an offered response Order and timing   stall     ``stall_on_offer_to_bound``          rsp_ready falls in the cycle the first
-                                                                                               response is offered: every core stops at 26
+                                                                                               response is offered: the same
 single pairs past 26         Order and timing   stall     ``single_pairs_past_bound`` (8)      30 requests, each answered before the next:
                                                                                                req_ready high again within 20 cycles
-reset at the bound           Resets             greset    ``reset_at_bound`` (8)               grst_n while every core holds 26: req_ready
-                                                                                               low in every cycle of the reset
+round behind 23 DELTAs       Low water and      stall     ``round_close_23_deltas``            core 5 stalled with 23 DELTAs offered, a
+                             partial render                                                    round opened and acknowledged: pr_req low
+                                                                                               within 56 cycles, PR_DONE, and core 6 gets
+                                                                                               24 ALLOCs of one page answered OK
+round behind 2 ALLOCs and    Low water and      stall     round_close_21_deltas_behind_allocs  the same with 2 ALLOCs ahead
+21 DELTAs                    partial render
+round behind 26 DELTAs       Low water and      stall     ``round_close_26_deltas_offered``    the same with 26 offered (22 taken)
+                             partial render
+round behind a full ALLOC    Low water and      stall     ``round_close_behind_alloc_queue``   6 ALLOCs, then ALLOCs and DELTAs in turn,
+queue                        partial render                                                    back to back: 6 taken, the same
+round behind each core       Low water and      stall     ``round_close_every_core`` (8)       each core in turn stalled with 23 DELTAs:
+                             partial render                                                    the same
+reset at the most            Resets             greset    ``reset_at_bound`` (8)               grst_n while every core holds its most in a
+                                                                                               mix with req_ready low: req_ready low in
+                                                                                               every cycle of the reset
 first request after reset    Resets             greset    ``first_request_after_bound_reset``  an ALLOC offered from the first cycle
                                                           (8)                                  after the reset: taken when ready, OK
-back to the bound            Order and timing   greset    ``after_reset_to_bound``             the same stall again: exactly 26 on every
-                                                                                               core, so no count is left from before
+back to the figures          Order and timing   greset    ``after_reset_to_bound``             DELTAs alone, then ALLOCs alone: exactly 22
+                                                                                               and 6 on every core, so no count is left
+                                                                                               from before
 ============================ ================== ========= ==================================== ============================================
 
 In the workload run the largest count of any core while its ``rsp_ready`` is

@@ -67,24 +67,24 @@ built = "build/eco/handoff/pba.lef"
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-# The clock tree gains the 48 new flops (five count bits and rsp_taken in each
+# The clock tree gains the 40 new flops (the five bits of deltas_held in each
 # core port) on the leaf of their port's ready register. Placement loses the
 # gates of the eight old ready-register cones that drive nothing once each
 # ready register loads from its new cone.
 except = [
-    "core[*].u_port.open_count[*]$_SDFF_PP0_", "core[*].u_port.rsp_taken$_SDFF_PP0_",
+    "core[*].u_port.deltas_held[*]$_SDFF_PP0_",
     "_074839_", "_077860_", "_080906_", "_081326_", "_088479_", "_088988_", "_089198_",
     "_089199_", "_091056_", "_091866_", "_094104_", "_096497_", "_096606_", "_104485_",
     "_105389_", "_105730_", "_105743_", "_105744_", "_105851_", "_106652_", "_111053_",
     "_111060_", "_112998_", "_112999_", "_116647_", "_121938_", "_121939_",
 ]
-reason = "ECO 1 adds each core port's open-request count as new scan flops on the ungated leaf of the port's ready register, and replaces the ready register's input cone; the cells of the old cones that no longer drive anything are removed"
+reason = "ECO 1 adds each core port's count of deltas held as new scan flops on the ungated leaf of the port's ready register, and replaces the ready register's input cone; the cells of the old cones that no longer drive anything are removed"
 
-# Bounds from the trial run of the ECO stage: 458 cells added, 27 removed,
-# none moved or resized, 841 nets routed again.
+# Bounds from the trial run of the ECO stage: 607 cells added, 27 removed,
+# none moved or resized, 1,050 nets routed again.
 [[goal]]
 figure = "cells_added"
-max = 500
+max = 620
 
 [[goal]]
 figure = "cells_removed"
@@ -100,12 +100,19 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 900
+max = 1100
 
 # FAULTS
-# The bound's compare moved from 26 to 27 in the ECO's patch lets a stalled
-# core reach 27 open requests; the stall run must catch it.
+# The ECO patch's delta limit one too high lets a stalled core hold a delta
+# that cannot enter the delta buffer, so a low-water round waits on the core's
+# response channel. Its ALLOC limit one too high lets a core with ALLOCs alone
+# reach 7 open requests. The stall run must catch both.
 [[fault]]
-patch = "eco/faults/bound_off_by_one.patch"
+patch = "eco/faults/delta_limit_off_by_one.patch"
+build = "make eco-source"
+fails = "bench"
+
+[[fault]]
+patch = "eco/faults/alloc_limit_off_by_one.patch"
 build = "make eco-source"
 fails = "bench"
