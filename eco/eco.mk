@@ -34,6 +34,10 @@ $(ECO_DIR)/cones.tcl: scripts/eco_cones.py $(ECO_DIR)/synth/pba.v $(NETLIST)
 ECO_RESULTS = $(ECO_DIR)/flow
 ECO_ENV = RESULTS_DIR=$(ECO_RESULTS) REPORTS_DIR=$(ECO_RESULTS)/reports LOG_DIR=$(ECO_RESULTS)/logs
 
+# The new gates are sized up to the routed margin that the frozen block kept at
+# 1 GHz (about 70 ps), so that the ECO does not set the block's worst path.
+ECO_SETUP_SLACK_MARGIN = 70
+
 define eco_stage
 	@mkdir -p $(ECO_RESULTS)/reports $(ECO_RESULTS)/logs
 	@start=$$(date +%s); \
@@ -49,7 +53,7 @@ eco1: eco-views
 
 $(ECO_RESULTS)/5_eco.odb: flow/eco1.tcl $(STAGE_INPUTS) $(ECO_DIR)/cones.tcl $(RESULTS_DIR)/6_final.odb $(SDC_FILE) \
     $(REPORTS_DIR)/scan_chains.txt $(REPORTS_DIR)/6_final_timing.rpt
-	$(call eco_stage,5_eco,ECO_START=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl \
+	$(call eco_stage,5_eco,ECO_START=$(RESULTS_DIR)/6_final.odb ECO_CONES=$(ECO_DIR)/cones.tcl ECO_SETUP_SLACK_MARGIN=$(ECO_SETUP_SLACK_MARGIN) \
 	    ECO_START_REPORTS=$(REPORTS_DIR),flow/eco1.tcl)
 
 $(ECO_RESULTS)/6_final.odb: flow/finish.tcl $(ECO_RESULTS)/5_eco.odb

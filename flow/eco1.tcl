@@ -40,6 +40,7 @@ proc distance {iterm x y} {
 
 remove_fillers
 set start [cell_state]
+set start_net_names [lmap net [$block getNets] { if {[$net isSpecial]} continue; $net getName }]
 set start_status {}
 foreach inst [$block getInsts] { dict set start_status [$inst getName] [$inst getPlacementStatus] }
 global_route -start_incremental
@@ -96,9 +97,28 @@ proc nearest_net {candidates x y} {
     lindex $best 1
 }
 
+proc reaches_port {net} {
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} continue
+            set out [[$iterm getInst] findITerm Y]
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+        }
+    }
+    return 0
+}
+
 set inverters_added {}
+set port_taps_added {}
 proc boundary_net {bound x y} {
-    global block db inverters_added
+    global block db inverters_added port_taps_added
     switch [lindex $bound 0] {
         reg {
             lassign $bound kind name pin parity
@@ -112,6 +132,22 @@ proc boundary_net {bound x y} {
         }
         default { stop "boundary $bound is not a register or a port" }
     }
+    # A register that drives an output port keeps the load of its own nets: the
+    # new logic takes the signal from a buffer or an inverter of its own, beside
+    # it, so the port's path gains one pin.
+    if {[reaches_port $source]} {
+        set master [expr {$parity ? "INVx1_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+        set name eco1_port_tap_[llength $port_taps_added]
+        set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+        set net [odb::dbNet_create $block ${name}_y]
+        [$inst findITerm A] connect $source
+        [$inst findITerm Y] connect $net
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend port_taps_added $inst
+        return $net
+    }
+
     set same {}
     set other {}
     foreach item [tree_nets $source] {
@@ -232,7 +268,7 @@ while {[llength $queue]} {
     odb::dbNet_destroy $net
     lappend queue {*}$inputs
 }
-puts "eco1: [llength $added] cells added, [llength $inverters_added] inverters for polarity, [llength $removed] cells removed"
+puts "eco1: [llength $added] cells added, [llength $inverters_added] inverters for polarity, [llength $port_taps_added] taps of port registers, [llength $removed] cells removed"
 
 # SCAN
 # The new flops follow their port's ready register in its chain, so the chain
@@ -404,10 +440,11 @@ report_stage eco1_2_route
 # REPAIR
 # Setup and hold are repaired wherever they miss at either grade, with every
 # start cell locked in place and kept at its size, and the touched nets are
-# routed again.
+# routed again. The new gates come at the sizes that synthesis gave them, so
+# setup is repaired up to the ECO's margin, on the new cells and nets alone.
 set before [cell_state]
 set repaired 0
-if {$setup < $env(ROUTE_SETUP_SLACK_MARGIN) || $hold < 0 || $setup_850 < 0 || $hold_850 < 0 || $limits} {
+if {$setup < $env(ECO_SETUP_SLACK_MARGIN) || $hold < 0 || $setup_850 < 0 || $hold_850 < 0 || $limits} {
     global_route -start_incremental
     set start_cells [lmap name [dict keys $start] {
         set inst [$block findInst $name]
@@ -419,7 +456,17 @@ if {$setup < $env(ROUTE_SETUP_SLACK_MARGIN) || $hold < 0 || $setup_850 < 0 || $h
     set_dont_use [concat $tech_dont_use $tech_clock_only]
     unset_dont_use [lsearch -all -inline $tech_scan_flops SDFH*]
     if {$limits} { repair_design }
-    if {$setup < $env(ROUTE_SETUP_SLACK_MARGIN)} { repair_timing -setup -setup_margin $env(ROUTE_SETUP_SLACK_MARGIN) }
+    if {$setup < $env(ECO_SETUP_SLACK_MARGIN)} {
+        set kept_nets {}
+        foreach name $start_net_names {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isDoNotTouch]} continue
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+        repair_timing -setup -setup_margin $env(ECO_SETUP_SLACK_MARGIN)
+        foreach net $kept_nets { $net setDoNotTouch 0 }
+    }
     set ::route_hold_options {}
     tool_hook route_hold
     if {$hold < 0 || $hold_850 < 0} { repair_hold $env(ECO_HOLD_SLACK_MARGIN) {*}$::route_hold_options }
@@ -463,8 +510,10 @@ foreach name $moved { puts $channel "  changed $name: [dict get $start $name] ->
 close $channel
 puts "eco1: [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] {, }] added, [llength $removed] removed, [llength $moved] start cells changed"
 if {[llength $moved]} { stop "[llength $moved] start cells moved or changed size" }
-if {$setup < $env(ROUTE_SETUP_SLACK_MARGIN) || $hold < 0 || $setup_850 < 0 || $hold_850 < 0} {
+if {$setup < 0 || $hold < 0 || $setup_850 < 0 || $hold_850 < 0} {
     puts "eco1: WARNING timing still misses after repair"
+} elseif {$setup < $env(ECO_SETUP_SLACK_MARGIN)} {
+    puts "eco1: setup [format %.1f $setup] ps after repair, short of the ECO's margin"
 }
 save_checkpoint 5_eco def
 report_stage 5_eco
