@@ -51,34 +51,37 @@ Release 1.3 (ECO 1)
 -------------------
 
 Release 1.3 is release 1.2 with ECO 1 applied to its routed layout (run
-eco-01): each core port counts its open requests and drops ``req_ready``
-before a core whose response channel is stalled can have more than 26
-requests accepted and not answered, as the interface note has always said.
-Release 1.2 let such a core reach 29. The figures of this note are release
-1.2's unless they say otherwise. For the top, ECO 1 changes these:
+eco-02). Each core port lowers ``req_ready`` before it could hold more than
+16 RELEASEs and DELTAs in its delta path or 4 ALLOCs short of its output
+buffer, so a core whose response channel is stalled has at most 26 requests
+accepted and not answered, as the interface note has always said, and never
+holds up a low-water round. Release 1.2 let such a core reach 29. The
+figures of this note are release 1.2's unless they say otherwise. For the
+top, ECO 1 changes these:
 
-- The netlists (``pba.v``, ``pba_pg.v``) gain 48 flops (``open_count[4:0]``
-  and ``rsp_taken`` in each ``core[N].u_port``), 410 gates and buffers, and
-  lose 27 gates. Cells: 79,059 against 78,628.
-- The SPEF and the Liberty views are written again from the ECO's layout. The
-  core-port arcs of core 0 move most: ``core0_rsp_valid`` leaves about 28 ps
-  later at SS, and ``core0_rsp_ready`` sees more load, since both now also
-  feed ``rsp_taken``. The worst core-port output setup at 1 GHz is +156.7 ps
-  (+185.1 ps in release 1.2) and the worst input +169.5 ps (+197.6 ps),
-  flow figures at SS. Every port stays within its budget.
+- The netlists (``pba.v``, ``pba_pg.v``) gain 40 flops
+  (``deltas_held[4:0]`` in each ``core[N].u_port``), 559 gates and 8
+  buffers, and lose 27 gates. Cells: 79,208 against 78,628.
+- The SPEF and the Liberty views are written again from the ECO's layout.
+  The core-port arcs move little: the worst core-port output setup at 1 GHz
+  is +179.9 ps (+185.1 ps in release 1.2), on ``core6_req_ready``, whose
+  register now also drives a tap of the new logic, and the worst input
+  +197.6 ps (the same), flow figures at SS. Every port stays within its
+  budget.
 - Scan chains 0, 1, 2, 12 and 13 are longer: each port's ``ready_q`` is
-  followed by its six new flops, so chain 0 has 1,297 flops, 1 has 1,291, 2
-  and 12 have 1,292 and 13 has 1,303. Six flops invert a bit an even
-  number of times, so each chain's output keeps its polarity. The chains hold
-  19,355 flops.
+  followed by its five new flops, so chain 0 has 1,295 flops, 1 has 1,290,
+  2 and 12 have 1,291 and 13 has 1,300. The new flops invert, so chains 1, 2,
+  12 and 13, with an odd number of them, change their output polarity (1 and
+  13 now pass the bit true, 2 and 12 inverted). Test patterns must be made
+  from the ECO's netlist. The chains hold 19,347 flops.
 - The GDS changes inside the outline only.
 
 The abstract (``pba.lef``), the pins, the outline, the supplies and the
 constraints do not change: the ECO's frozen check finds ports, pins, pin
 order and outline equal to release 1.2's, and the built abstract equals the
 committed ``views/pba.lef``. Port timing budgets, clocks, resets and the
-power grid are as below, and the workload power rises by 0.1 mW at 850 MHz
-(82.37 mW).
+power grid are as below, and the workload power rises by 0.13 mW at 850 MHz
+(82.38 mW) and 0.15 mW at 1 GHz (96.59 mW).
 
 Outline
 -------

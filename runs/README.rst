@@ -8,7 +8,7 @@ sign-off. Area is the standard-cell area, with the utilization of the core.
 ``signoff.csv`` is written by the sign-off command's ``--record`` option,
 which ``make signoff`` passes by default. It holds the figures of the latest
 recorded runs, one set for each configuration: ``pba_eco1`` and
-``pba_1000_eco1`` from run eco-01, and ``pba`` and ``pba_1000`` from run
+``pba_1000_eco1`` from run eco-02, and ``pba`` and ``pba_1000`` from run
 eco-01 where that run recorded them again with the present bench, else from
 signoff-06. A release run (``--release``, which the command takes only
 without ``--record``) compares its own figures with them.
@@ -245,3 +245,16 @@ without ``--record``) compares its own figures with them.
      - 0
      - 0
      - 13,489.9 um2, 55.0%
+   * - `eco-02 <eco-02.rst>`_
+     - ECO 1 mended and built at 3a2aadf; ``pba_eco1`` and ``pba_1000_eco1``
+       recorded on that build (fa5fa64)
+     - ECO stage on the routed release 1.2 database with the limits on deltas
+       and ALLOCs held, fill, GDS, hand-off views, every own check on the
+       ECO's layout
+     - +75.1 at 1 GHz (flow), +81.1 (sign-off); +217.4 at 850 MHz (sign-off,
+       SS)
+     - 0
+     - +5.2 (sign-off, FF), +5.2 in the flow
+     - 0
+     - 0
+     - 13,505.9 um2, 55.0%

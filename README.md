@@ -9,9 +9,9 @@ speed grades, sorted at test: 850 MHz and 1 GHz.
 
 ![Floorplan of the routed block](doc/layout.png)
 
-The picture is the routed block after ECO 1 (run eco-01), drawn by
+The picture is the routed block after ECO 1 (run eco-02), drawn by
 `flow/picture.tcl` from the ECO's database without signal wires and fill; the
-458 cells that the ECO added are too small to show. Free-list banks FL0 to
+607 cells that the ECO added are too small to show. Free-list banks FL0 to
 FL7 stand in the outer macro columns with their pins toward the cores, and
 reference banks RC0 to RC3 in the centre. The logic cells (grey) fill the
 core strips along the west and east edges and the south band. Port groups
@@ -31,22 +31,28 @@ for digest (the GDS with its dates zeroed).
 found that a core whose response channel is stalled can have 29 requests
 accepted and not answered, where the interface note allows 26. The core
 port's `req_ready` looked only at its skid buffer, and the ALLOC queue filled
-behind the stalled output buffer. ECO 1 adds a five-bit count of open
-requests to each core port and drops `req_ready` before it can pass 26. It is
-applied as a functional ECO on the routed release 1.2 layout: the change is a
-patch in `eco/`, applied to a copy of the RTL in the build folder, and
-`flow/eco1.tcl` adds 48 flops and 410 gates and buffers to the routed
-database and removes 27, with no start cell moved (plan, section "ECO 1: the
-stalled-core bound"; run eco-01).
+behind the stalled output buffer. ECO 1 as first built (run eco-01) counted
+the open requests, but a stalled core could still hold a delta that the
+delta buffer could not take, and a low-water round then waited for it until
+the core took a response. ECO 1 now lowers each core port's `req_ready`
+before the port could hold more than 16 RELEASEs and DELTAs in its delta path
+or 4 ALLOCs short of its output buffer, so every accepted delta enters the
+delta buffer and a stalled core has at most 26 open. It is applied as a
+functional ECO on the routed release 1.2 layout: the change is a patch in
+`eco/`, applied to a copy of the RTL in the build folder, and
+`flow/eco1.tcl` adds 40 flops, 559 gates and 8 buffers to the routed database
+and removes 27, with no start cell moved (plan, section "ECO 1: the
+stalled-core bound"; run eco-02).
 
 **Release 1.3 is not yet released.** Every sign-off check passes on the ECO's
 layout, but the release steps have not been run (see Open). The verdicts of
-the four configurations, each on the build of run eco-01:
+the four configurations, the ECO's on the build of run eco-02 and the frozen
+ones on that of run eco-01 (the frozen design is equal by digest):
 
 | Configuration | Judges | Verdict |
 |---|---|---|
-| `pba_eco1` | the ECO's layout at 850 MHz, with the patched bench | `SIGNOFF PASS pba_eco1: 31 passed` (with `--record`) |
-| `pba_1000_eco1` | the ECO's layout at 1 GHz, with the patched bench | `SIGNOFF PASS pba_1000_eco1: 31 passed` (with `--record`) |
+| `pba_eco1` | the ECO's layout at 850 MHz, with the patched bench | `SIGNOFF PASS pba_eco1: 31 passed` (with `--record`, run eco-02) |
+| `pba_1000_eco1` | the ECO's layout at 1 GHz, with the patched bench | `SIGNOFF PASS pba_1000_eco1: 31 passed` (with `--record`, run eco-02) |
 | `pba` | the frozen release 1.2 layout at 850 MHz, with the present bench | `SIGNOFF OPEN pba (not signed off): 25 passed; open: bench, coverage, mutants, gatesim`, the rows of `tb/pending` only |
 | `pba_1000` | the frozen release 1.2 layout at 1 GHz, with the present bench | `SIGNOFF OPEN pba_1000 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim`, the rows of `tb/pending` only |
 
@@ -58,7 +64,7 @@ would let the frozen configurations pass on a design that has the fault.
 
 ## Targets and results
 
-The ECO's figures come from run eco-01 (the build of commit ef7c987), and
+The ECO's figures come from run eco-02 (the build of commit 3a2aadf), and
 those of release 1.2 from run signoff-06, unless a row names another run.
 The layout is closed at 1,000 ps and both grades are timed on it. Setup is
 at SS with 5% OCV, hold at FF. "Flow" marks the flow's own timing,
@@ -66,31 +72,31 @@ at SS with 5% OCV, hold at FF. "Flow" marks the flow's own timing,
 
 | Target | Specification | 1 GHz, ECO 1 | 850 MHz, ECO 1 | 1 GHz, release 1.2 | 850 MHz, release 1.2 |
 |---|---|---|---|---|---|
-| Stalled core | at most 26 requests accepted and not answered | exactly 26 on every core in the three bound mixes | same RTL | 29 | 29 |
+| Stalled core | at most 26 requests accepted and not answered; a round never waits on a stalled core | 22 with deltas alone, 6 with ALLOCs alone, 25 at most in the mixes; every round behind a stalled core closes 17 cycles after the last acknowledgement | same RTL | 29; a round can wait on a stalled core | same |
 | gclk period, uncertainty, OCV | 1,000 or 1,176 ps; 35 ps setup, 8 ps hold; 5% | met (sdc check) | met | met | met |
 | gclk setup after placement and the tree | 94 and 47 ps margins | +136.8, +69.4 ps (flow; the ECO keeps them) | +236.6, +216.0 ps | same | same |
-| gclk setup after routing | 0 ps | +70.3 ps (flow), +76.0 ps (sign-off) | +217.5 ps (flow), +217.5 ps (sign-off) | +75.4, +81.9 ps | +217.4, +218.3 ps |
+| gclk setup after routing | 0 ps | +75.1 ps (flow), +81.1 ps (sign-off) | +217.4 ps (flow), +217.4 ps (sign-off) | +75.4, +81.9 ps | +217.4, +218.3 ps |
 | hold | 0 ps at FF | +5.2 ps (flow), +5.2 ps (sign-off) | +5.2 ps (sign-off) | +5.2 ps | +5.2 ps |
-| Worst core-port input and output, setup | 500 and 530 ps outside | +169.5 and +156.7 ps (flow) | +345.5 and +332.7 ps (flow) | +197.6, +185.1 ps | +373.6, +361.1 ps |
-| gclk insertion delay | at most 350 ps to every flop and SRAM clock pin | 286.0 ps at SS, 183.8 ps at FF over 19,341 pins | same tree | 286.0, 183.8 ps | same |
-| gclk skew | at most 80 ps, SRAMs included | 62.5 ps at SS, 43.7 ps at FF | same | 62.5, 43.7 ps | same |
+| Worst core-port input and output, setup | 500 and 530 ps outside | +197.6 and +179.9 ps (flow) | +373.6 and +355.9 ps (flow) | +197.6, +185.1 ps | +373.6, +361.1 ps |
+| gclk insertion delay | at most 350 ps to every flop and SRAM clock pin | 286.1 ps at SS, 183.9 ps at FF over 19,333 pins | same tree | 286.0, 183.8 ps | same |
+| gclk skew | at most 80 ps, SRAMs included | 62.6 ps at SS, 43.7 ps at FF | same | 62.5, 43.7 ps | same |
 | SRAM clock lead | 20 to 40 ps before their flops, 3 ps inside | 25.6 to 33.7 ps at SS | same | 25.5 to 33.7 ps | same |
-| Port registers from the mean arrival | within 30 ps (plan) | 972 within -20.6 ps at SS, -15.2 ps at FF; `rsp_taken` among them | port skew 20.6 ps of 58.8 (sign-off) | 964 within -20.7, -15.2 ps | same |
+| Port registers from the mean arrival | within 30 ps (plan) | 964 within -20.7 ps at SS, -15.2 ps at FF | port skew 20.7 ps of 58.8 (sign-off) | 964 within -20.7, -15.2 ps | same |
 | Clock gate enables | the stage margins | met at every checkpoint (`make gate-enables`) | met | +204.0, +95.3, +154.4 ps | met |
 | Global route overflow, router violations | none | 0 and 0 | same layout | 0 and 0 | same |
-| DRC, LVS | clean | pass, 0 shorts, 0 of 81,517 nets open (sign-off; see below for what the deck does not judge) | pass, 0 shorts, 0 of 81,517 nets open (sign-off) | pass | pass |
+| DRC, LVS | clean | pass, 0 shorts, 0 of 81,702 nets open (sign-off; see below for what the deck does not judge) | pass, 0 shorts, 0 of 81,702 nets open (sign-off) | pass | pass |
 | Static IR drop | 2% per rail; 3.53 mW per SRAM at 1 GHz, 3 mW at 850 MHz | 1.24% on VDD, 1.57% on VSS | 1.06% on VDD, 1.34% on VSS | 1.24%, 1.57% | 1.06%, 1.34% |
 | Utilization, outline | 52%; die at most 41,117.1 um2 (frozen) | 55.0% routed; outline, pins and abstract unchanged (frozen check; the built abstract equals `views/pba.lef`) | same layout | 54.9% | same |
-| SLVT share | at most 28% of cells | 2.42% of 79,059 cells | same layout | 2.40% of 78,628 | same |
-| Cells | about 70,000 (corrected plan) | 70,828 after synthesis of the patched RTL, 79,059 routed, of them 1,171 hold cells | same layout | 70,669, 78,628, 1,168 | same |
-| ECO size | frozen goals | 458 cells added (48 scan flops, 407 gates, 3 hold buffers), 27 removed, 0 moved or resized, 841 nets routed again | same | - | - |
-| Clock gating | throughout; every group of four or more flops on one enable gated | 79.0% of gclk flops behind 849 gates; the count is ungated by design, with its reason | same | 79.2% of all flops behind 850 | same |
-| Power, workload at TT | no target; outside the SRAMs must not rise | 96.58 mW: clock 7.54, sequential 8.87, combinational 3.84, SRAMs 76.33 mW | 82.37 mW: clock 6.42, sequential 7.55, combinational 3.28, SRAMs 65.12 mW | 96.4 mW | 82.3 mW |
-| Power, idle at TT (`make idle-power`) | measured | 45.07 mW | 38.58 mW | 45.0 mW | 38.5 mW |
-| Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,303 flops, shift 23,381 bits clean | same | 26 to 1,286, 22,885 bits | same |
+| SLVT share | at most 28% of cells | 2.42% of 79,208 cells | same layout | 2.40% of 78,628 | same |
+| Cells | about 70,000 (corrected plan) | 71,017 after synthesis of the patched RTL, 79,208 routed, of them 1,168 hold cells | same layout | 70,669, 78,628, 1,168 | same |
+| ECO size | frozen goals | 607 cells added (40 scan flops, 559 gates, 8 buffers), 27 removed, 0 moved or resized, 1,050 nets routed again | same | - | - |
+| Clock gating | throughout; every group of four or more flops on one enable gated | 79.1% of gclk flops behind 849 gates; `deltas_held` is ungated by design, with its reason | same | 79.2% of all flops behind 850 | same |
+| Power, workload at TT | no target; outside the SRAMs must not rise | 96.59 mW: clock 7.54, sequential 8.86, combinational 3.86, SRAMs 76.33 mW | 82.38 mW: clock 6.42, sequential 7.55, combinational 3.30, SRAMs 65.12 mW | 96.4 mW | 82.3 mW |
+| Power, idle at TT (`make idle-power`) | measured | 45.06 mW | 38.57 mW | 45.0 mW | 38.5 mW |
+| Scan | 15 chains on gclk, 1 on eclk, full scan | 16 chains of 26 to 1,300 flops, shift 23,293 bits clean | same | 26 to 1,286, 22,885 bits | same |
 | Four-state reset | no control output unknown after reset | 28 outputs known to gclk edge 400 | same | same | same |
 | Grant and merge rate | 8.0 and 2.0 a cycle | 8.82 and 2.00; at most 15 open requests on a core whose `rsp_ready` is high | same RTL | 8.82, 2.00 | same |
-| Coverage, mutants | 90% of lines and branches, the command's bars (85% and 70%) | 99.79% of lines, 99.74% of branches; 29 of 30 and 18 of 20 caught | same RTL | not measured by the command (a run fails); 99.79%, 99.74%, 29 and 18 on a review copy (run bench-01) | same |
+| Coverage, mutants | 90% of lines and branches, the command's bars (85% and 70%) | 99.59% of lines, 99.74% of branches; 29 of 30 and 17 of 20 caught | same RTL | not measured by the command (a run fails); 99.79%, 99.74%, 29 and 18 on a review copy (run bench-01) | same |
 | Equivalence | final netlist equal to the RTL | proven against the patched RTL (`make equiv-final` and sign-off's equiv and rtl) | same | proven | same |
 
 The idle figures are the project's own (`make idle-power`): the final netlist
@@ -103,7 +109,7 @@ workload (`runs/power-01.rst`).
 
 | Release | Commit | Built from | Run | What it holds |
 |---|---|---|---|---|
-| 1.3 (ECO 1) | not yet released: the recording `make signoff`, the record commit, the release runs and the clean release build are open | ef7c987 (trial build) | eco-01 | the stalled-core bound repaired by a functional ECO on the routed release 1.2 layout: an open-request count in each core port, 458 cells added and 27 removed, 1,171 hold cells, 82.37 mW at 850 MHz on the workload |
+| 1.3 (ECO 1) | not yet released: the recording `make signoff`, the release runs and the clean release build are open | 3a2aadf (build of run eco-02, record fa5fa64) | eco-02 | the stalled-core bound repaired by a functional ECO on the routed release 1.2 layout: limits on the deltas and ALLOCs that each core port holds, so no delta waits outside the delta buffer; 607 cells added and 27 removed, 1,168 hold cells, 82.38 mW at 850 MHz on the workload |
 | 1.2 | e6d6485 (record); clean release build of 8282196 passed | 0d392c4 | signoff-06 | the 1 GHz grade on the same layout (`pba_1000`), no hold mux behind a gate that opens only on the load (1,504 gated flops keep one, against 4,579), the low-water sum in carry-save rows, 1,168 hold cells, 82.3 mW at 850 MHz and 96.4 mW at 1 GHz on the workload |
 | 1.1 | 5172d3b | 2ed7b70 | signoff-05 | clock gating throughout (79.2% of flops), the output buffers loaded only when a word is sent, the ECO's hold round limited to ends that miss, 1,397 hold cells, 82.8 mW on the workload |
 | 1.0 | 4757ae8 | 7f54413 | signoff-04 | the first signed-off block: 50.4% of flops gated, 1,695 hold cells, 88.7 mW on the workload |
@@ -115,9 +121,9 @@ gives the ECO's reference netlist, and `flow/eco1.tcl` copies the new and
 changed registers' cones from it into the routed release 1.2 database. The
 ECO configurations `pba_eco1` and `pba_1000_eco1` judge the result, with a
 frozen table whose start is the routed release 1.2 layout. Only
-`core[*].u_port` changes: `open_count` and `rsp_taken` are new, and
-`ready_q` loads from a new cone. The outline, pins, abstract and clock tree
-(but for the 48 new sinks) are unchanged, and so is every other register.
+`core[*].u_port` changes: `deltas_held` is new, and `ready_q` loads from a
+new cone. The outline, pins, abstract and clock tree (but for the 40 new
+sinks) are unchanged, and so is every other register.
 `make signoff` builds the frozen design, judges `pba` and `pba_1000`, applies
 ECO 1, runs the own checks on both layouts, and judges the ECO
 configurations. For release 1.3 it is run as
@@ -238,10 +244,15 @@ Closed:
   the RTL changes and their equivalence with release 1.1 (speed-02), and the
   sign-off of both grades on one build with its record, its release runs
   and a clean release build of commit 8282196 (signoff-06);
-- ECO 1 (run eco-01): the frozen design rebuilt equal to release 1.2 by
-  digest, the RTL change and the bench change as patches, the ECO stage on the
-  routed release 1.2 database, every own check on the ECO's layout, and
-  `pba_eco1` passing every sign-off check on the trial build;
+- ECO 1 (runs eco-01 and eco-02): the frozen design rebuilt equal to release
+  1.2 by digest, the RTL change and the bench change as patches, the ECO
+  stage on the routed release 1.2 database, every own check on the ECO's
+  layout, and `pba_eco1` and `pba_1000_eco1` passing every sign-off check on
+  the build of run eco-02, with their record committed (fa5fa64);
+- no low-water round waits on a stalled core: each core port limits the
+  deltas and ALLOCs that it holds, and five stall cases that failed on the
+  first ECO 1 now close every round 17 cycles after the last acknowledgement
+  with the core still stalled, on every core (run eco-02);
 - `make bench` builds the bench in under a minute, where it took about 25.
   The bench's one long generated function is compiled without optimisation,
   as the sign-off command does, since the size optimisation took over ten
@@ -252,14 +263,16 @@ Open:
   all four configurations, the record's commit, the sign-off command with
   `--release` on that build for `pba_eco1` and `pba_1000_eco1`, and a clean
   `make signoff SIGNOFF_FLAGS="--release -j 12"`. None has been run. The
-  figures above are from the trial build of run eco-01, whose record is
-  committed.
+  ECO's figures above are from the build of run eco-02, and the frozen
+  configurations' record is that of run eco-01.
 - `pba` and `pba_1000` stay open on the rows of `tb/pending` (the stall run
   in the bench and at gate level, coverage and mutants), as they judge the
   frozen release 1.2 design, which has the fault.
 - Surviving mutants of the default draw with the bench of bench-01: 21 and
   106 change nothing that a port can show, and 99 changes only an order that
-  the note leaves free. Each stands in `tb/pending` with its reason. The
+  the note leaves free. On the ECO, 102 survives too: it loads a skid word
+  every cycle, and with ECO 1's limits the skid never holds a word after
+  reset. Each stands in `tb/pending` with its reason. The
   survivors of seeds 1 to 3 are answered in run bench-01: 11 change nothing
   that a port can show, and 3 change only a timing or an order that the note
   leaves free, so no check written from it can fail on them.
@@ -298,15 +311,24 @@ Weaknesses that no target catches:
   simulator's ordering of clock events (`tools/README.rst`).
 - The idle power is the project's own measurement from one random start,
   without glitches, and the SRAMs' idle power is their model's alone.
-- The ECO's stall run reaches exactly 26 with a mutant that leaves the
-  request in flight out of the compare, because no core there offers a
-  request in the cycle after `req_ready` would have fallen. The greset run
-  catches that mutant (run eco-01).
+- Three hand-made mutants of ECO 1's logic survive the bench (run eco-02).
+  Leaving either skid word out of the ALLOC sum cannot be seen, since the
+  skid never holds a word after reset. Leaving a delta's departure out of the
+  limit delays `req_ready` by one cycle after a delta leaves a full buffer,
+  which the note does not time. The skid's second word is therefore never
+  written, and line coverage is 99.59% (99.79% before).
+- The bench allows a round 56 cycles to close behind a stalled core, of
+  which 24 for the close itself come from the RTL (17 seen), since the note
+  gives no time for it. Its stalled cores' deltas are applied long before
+  the acknowledgements, and one core is stalled at a time.
+- The ALLOC limit one too high is caught only by the ALLOCs-alone figure of
+  6, since one ALLOC more would still not strand a delta.
 - The ECO copies the reference's cone of each `ready_q` whole, so about 40
-  gates a port repeat logic that the layout already holds, and the new loads
-  on `rsp_valid` and `rsp_ready` of core 0 cost about 28 ps of port slack
-  (+156.7 ps left at 1 GHz). Copying only the count's compare would have
-  added fewer cells, but the reference netlist holds no net for it alone.
+  gates a port repeat logic that the layout already holds (559 gates in all).
+  Copying only the limits would have added fewer cells, but the reference
+  netlist holds no net for them alone.
+- Scan chains 1, 2, 12 and 13 change their output polarity with the ECO,
+  since each port adds five inverting flops (`doc/integration.rst`).
 - The frozen table excepts the 27 removed gates by the names that the frozen
   synthesis gives them, which stay fixed while the frozen design does.
 - The ECO's own checks read the frozen placement and tree checkpoints where
