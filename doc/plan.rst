@@ -634,7 +634,10 @@ of the release commit. ECO 1 is built beside it, in ``build/eco``:
    nets in the old registers' buffer trees, nearest the port and of the right
    polarity, adds the cones' gates and the new flops as scan flops of the same
    drive, reconnects each ``ready_q`` D pin to its new cone, and removes the
-   gates of the old cones that drive nothing. The new flops follow their
+   gates of the old cones that drive nothing. A register that drives an
+   output port (``ready_q``) gives the new logic its signal through a buffer
+   or inverter of the ECO's own beside it, so that the port's path gains one
+   pin and not the new loads. The new flops follow their
    port's ``ready_q`` in its scan chain, on its clock leaf, and take scan
    enable from the nearest enable net with room under its fanout of 24.
 5. Every start cell is locked while the new cells are legalized into free
